@@ -23,6 +23,8 @@ source [file join $constraints vgu_scan_ports.sdc]
 source [file join $constraints vgu_asynchronous.sdc]
 source [file join $constraints vgu_resets.sdc]
 
-# Time scan_en from the clock edge, so that repair keeps its tree's slew in limit without sizing it for a budget
-# that no mode has: every sign-off mode holds scan_en constant
+# Leave the paths from scan_en itself untimed. Every sign-off mode holds it constant and it changes only while the
+# clocks are stopped, so no mode times it. Repair still keeps the slew and capacitance of its tree in limit, and
+# the scan paths from flop to flop stay timed because scan_en is left free.
 set_input_delay {*}$clk_outside 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

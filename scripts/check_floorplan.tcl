@@ -240,6 +240,71 @@ set scan_outputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$b
 verdict scan [expr {[llength $plain_flops] == 0 && $scan_flops > 0 && $scan_inputs == 15 && $scan_outputs == 15}] \
   "$scan_flops scan flip-flops, [llength $plain_flops] plain ones [lrange $plain_flops 0 2], scan ports $scan_inputs in and $scan_outputs out, planned 15"
 
+# Chains: trace each from its scan input through the scan flops' SI and QN pins to its scan output, and hold it to
+# one clock, one supply, the length limit and a tail that is no synchroniser's first stage
+source [file join [file dirname [file normalize [info script]]] .. flow scan_common.tcl]
+set region_group [$block findGroup vddg]
+set iso_net [$block findNet iso_n]
+set chained 0
+for {set port 0} {$port < $scan_inputs} {incr port} {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+  set flops {}
+  set problems {}
+  while {1} {
+    set next {}
+    set end_driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend next $inst
+      } elseif {[[$inst getMaster] findMTerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq $out_net} {
+        set end_driver $inst
+      }
+    }
+    if {[llength $next] > 1} {
+      lappend problems "[$net getName] feeds [llength $next] scan inputs"
+      break
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    set flop [lindex $next 0]
+    lappend flops $flop
+    if {[llength $flops] > 5000} {
+      lappend problems "no end after 5000 flops"
+      break
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  set clocks [lsort -unique [lmap flop $flops {scan_clock_source [[$flop findITerm CLK] getNet]}]]
+  set supplies [lsort -unique [lmap flop $flops {expr {[$flop getGroup] eq $region_group ? "VDDG" : "VDD"}}]]
+  if {$end_driver eq ""} {
+    lappend problems "does not reach scan_out\[$port\]"
+  } elseif {$supplies eq "VDDG" && [[$end_driver findITerm B] getNet] ne $iso_net} {
+    lappend problems "region chain leaves through [$end_driver getName], not a clamp on iso_n"
+  }
+  if {[llength $flops] == 0 || [llength $flops] > $::env(VGU_SCAN_MAX_LENGTH)} {
+    lappend problems "[llength $flops] flops against at most $::env(VGU_SCAN_MAX_LENGTH)"
+  }
+  if {[llength $clocks] != 1 || [llength $supplies] != 1} {
+    lappend problems "clocks {$clocks} supplies {$supplies}"
+  }
+  if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
+    lappend problems "ends on synchroniser stage [[lindex $flops end] getName]"
+  }
+  if {$port == $scan_inputs - 1 && $clocks ne "fclk"} {
+    lappend problems "the last port's chain is on {$clocks}, where the scan port constraints expect fclk"
+  }
+  incr chained [llength $flops]
+  verdict "chain $port" [expr {[llength $problems] == 0}] \
+    "[llength $flops] flops on $clocks in $supplies[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]"
+}
+verdict chains [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flip-flops lie on the chains"
+
 puts "check_floorplan: $failures failures"
 if {$failures} {
   exit 1
