@@ -16,16 +16,31 @@ include $(wildcard mk/*.mk)
 all: test place check-floorplan four-state-checks signoff-early
 
 # Run what CI runs
-ci: signoff-function place check-floorplan four-state-checks signoff-early
+ci: signoff-function place check-floorplan scan-shift four-state-checks signoff-early
 
-# Check the lock, design description, bench, mutants and the bench goals
+# Check the lock, design description, bench, coverage, mutants and the bench goals
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
 
 # Check constraints and taps on the placed database
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-# Run the whole sign-off on the routed design
+# Build to GDS, then run the whole sign-off and the project's own checks on the final design. Every check runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff/vgu
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	for step in "$(MAKE) --no-print-directory bumps" \
+	            "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)" \
+	            "$(MAKE) --no-print-directory check-final" \
+	            "$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FLOW_RESULTS)/vgu_scan_chains.txt" \
+	            "scripts/reset_check.sh $(FINAL_NETLIST)" \
+	            "scripts/isolation_check.sh $(FINAL_NETLIST)" \
+	            "$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT)"; do \
+	  echo "signoff: $$step"; \
+	  $$step || { echo "signoff: FAILED $$step"; status=1; }; \
+	done; \
+	exit $$status

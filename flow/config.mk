@@ -35,8 +35,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Skip the stock metrics reports, which take minutes a stage at this size; the project's own reports stand in
+export SKIP_REPORT_METRICS = 1
+
 # Stage settings
 include $(FLOW_SETTINGS)/synth.mk
 include $(FLOW_SETTINGS)/floorplan.mk
 include $(FLOW_SETTINGS)/place.mk
+include $(FLOW_SETTINGS)/cts.mk
+include $(FLOW_SETTINGS)/route.mk
 include $(FLOW_SETTINGS)/finish.mk

@@ -83,3 +83,57 @@ proc vddg_adopt_buffers {label} {
   }
   puts "$label: $adopted buffers driven from the region joined the fence"
 }
+
+# Add to the fence each clock buffer of the tree whose loads all lie in it, from the leaves up, so that the region's
+# branch behind its clock gate is on VDDG. The tree's dummy loads then follow their drivers.
+proc vddg_adopt_clock_buffers {label} {
+  set block [ord::get_db_block]
+  set group [$block findGroup vddg]
+  set adopted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set outside 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+          continue
+        }
+        incr loads
+        if {[[$iterm getInst] getGroup] ne $group} {
+          incr outside
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        $group addInst $inst
+        incr adopted
+        set changed 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkload* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+  }
+  puts "$label: $adopted clock buffers and dummy loads of the region's branch joined the fence"
+}

@@ -12,6 +12,11 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 SYNTH_ODB := $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is added here
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -31,7 +36,11 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/floorplan.mk flow/core_s
                    flow/pins.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/vddg.tcl flow/pdn.tcl flow/pdn_post.tcl flow/checks.tcl flow/macros_post.tcl \
                    flow/fastroute.tcl
-PLACE_INPUTS = flow/config.mk flow/place.mk flow/place_pre_detail.tcl flow/place_post_detail.tcl flow/vddg.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS = flow/route.mk flow/route_global_post.tcl flow/route_eco.tcl
+FINISH_INPUTS = flow/finish.mk flow/final_report_pre.tcl
+PLACE_INPUTS = flow/config.mk flow/place.mk flow/place_pre_detail.tcl flow/place_post_detail.tcl flow/vddg.tcl \
+               flow/scan_stitch.tcl flow/scan_common.tcl
 
 # Rewrite a stamp only when the hash of its inputs and settings changes
 define content_stamp
@@ -40,7 +49,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan synth-units constraints-check placed-timing layout-image route-estimate flow-force
+.PHONY: synth floorplan place cts grt route final check-floorplan check-final synth-units constraints-check placed-timing layout-image route-estimate flow-force
 
 flow-force:
 
@@ -91,6 +100,43 @@ $(PLACED_ODB): $(FLOW_STAMPS)/place.sha
 
 place: $(PLACED_ODB)
 
+$(FLOW_STAMPS)/cts.sha: $(PLACED_ODB) flow-force
+	$(call content_stamp,$(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/grt.sha: $(CTS_ODB) flow-force
+	$(call content_stamp,$(GRT_INPUTS) $(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/finish.sha: $(ROUTED_ODB) flow-force
+	$(call content_stamp,$(FINISH_INPUTS) $(GRT_INPUTS) $(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
+
+# Build the clock tree, hang the SRAMs on their taps and repair
+$(CTS_ODB): $(FLOW_STAMPS)/cts.sha
+	@echo "flow: clock tree"
+	$(ORFS) do-cts
+
+cts: $(CTS_ODB)
+
+# Route globally and repair on its parasitics
+$(GRT_ODB): $(FLOW_STAMPS)/grt.sha
+	@echo "flow: global route"
+	$(ORFS) do-5_1_grt
+
+grt: $(GRT_ODB)
+
+# Route in detail and fill, whenever global routing was redone
+$(ROUTED_ODB): $(GRT_ODB)
+	@echo "flow: detailed route"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTED_ODB)
+
+# Write the final database, report and GDS
+$(FINAL_ODB) $(FINAL_GDS): $(FLOW_STAMPS)/finish.sha
+	@echo "flow: final database and GDS"
+	$(ORFS) do-finish do-gds
+
+final: $(FINAL_ODB)
+
 # Read the placed database's timing, one corner at a time as sign-off does
 placed-timing: $(PLACED_ODB)
 	@for corner in slow fast; do \
@@ -108,11 +154,20 @@ layout-image: $(PLACED_ODB)
 	VGU_DATABASE=$(PLACED_ODB) VGU_IMAGE=$(FLOW_WORK)/vgu_placed.png VGU_PIXELS_PER_UM=2 \
 	  openroad -python -no_splash flow/layout_picture.py 2>&1 | grep '^layout_picture'
 
-# Hold the placed database and the settings to the floorplan targets
+# Hold the placed database and the settings to the floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
 	@echo "flow: floorplan targets on $(notdir $(PLACED_ODB))"
 	VGU_DATABASE=$(PLACED_ODB) \
 	  VGU_MAX_ROUTING_LAYER="$(call flow_setting,MAX_ROUTING_LAYER)" \
+	  VGU_SCAN_MAX_LENGTH="$(call flow_setting,VGU_SCAN_MAX_LENGTH)" \
+	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Hold the final database to the same targets
+check-final: $(FINAL_ODB)
+	@echo "flow: floorplan targets on $(notdir $(FINAL_ODB))"
+	VGU_DATABASE=$(FINAL_ODB) \
+	  VGU_MAX_ROUTING_LAYER="$(call flow_setting,MAX_ROUTING_LAYER)" \
+	  VGU_SCAN_MAX_LENGTH="$(call flow_setting,VGU_SCAN_MAX_LENGTH)" \
 	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # Estimate congestion by a global route of the placed design, not part of the flow

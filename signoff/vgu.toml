@@ -1,4 +1,4 @@
-include = "signoff/vgu.limits.toml"
+include = ["signoff/vgu.limits.toml", "signoff/vgu_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,20 @@
+# Clock tree settings
+
+# Build the tree with the SRAM clocks off it and clock wires costed on M5, then hang the SRAMs on an early tap
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_post.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Balance the levels of the gated branches against the free ones: the region's registers sit behind two clock gates
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -balance_levels
+
+# Repair after the tree, in POST_CTS_TCL, with the constraints read again under propagated clocks
+export SKIP_CTS_REPAIR_TIMING = 1
+export VGU_FLOW_SDC = $(VGU_ROOT)/constraints/vgu_flow.sdc
+
+# Clock the SRAMs this far ahead of the registers that feed them, which covers their 50 ps input hold
+export VGU_MACRO_CLOCK_LEAD = 50
+
+# Repair margins at both corners
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10

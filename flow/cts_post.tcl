@@ -1,0 +1,199 @@
+# After the tree: SRAM clock taps, propagated constraints and repair
+
+source [file join $::env(FLOW_SETTINGS) vddg.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints again with the tree's latencies
+set ::clock_tree_built 1
+read_sdc $::env(VGU_FLOW_SDC)
+estimate_parasitics -placement
+
+# Return the slow-corner rising arrival at a pin in ps
+proc vgu_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Return the mean arrival at a list of pins
+proc vgu_mean_arrival {pin_names} {
+  set total 0.0
+  foreach pin_name $pin_names {
+    set total [expr {$total + [vgu_arrival $pin_name]}]
+  }
+  return [expr {$total / [llength $pin_names]}]
+}
+
+# Return the arrival at a net's driver
+proc vgu_net_arrival {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0.0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [vgu_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+# Put an instance where the driver of a net stands, or at the port that drives it
+proc vgu_place_beside_driver {inst net} {
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - 2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      return
+    }
+  }
+}
+
+# Return the arrival that a share of the registers feeding an SRAM's inputs reach first
+proc vgu_early_launch {inst share} {
+  set input_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend input_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set arrivals {}
+  foreach cell [get_fanin -to [get_pins $input_pins] -flat -startpoints_only -only_cells] {
+    if {[string match *DF* [get_property $cell ref_name]]} {
+      lappend arrivals [vgu_arrival "[get_full_name $cell]/CLK"]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [llength $arrivals] [lindex $arrivals [expr {int($share * [llength $arrivals])}]]]
+}
+
+# Report the latency of the free clk registers against those behind a clock gate
+set free_pins {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set gated 0
+  while {![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set gated [expr {$gated || [string match ICG* [[$driver getMaster] getName]]}]
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  if {[[lindex [$net getBTerms] 0] getName] eq "clk"} {
+    lappend [expr {$gated ? "gated_pins" : "free_pins"}] "[$inst getName]/CLK"
+  }
+}
+puts [format "cts_post: %d free clk registers at %.1f ps, %d gated ones at %.1f" [llength $free_pins] \
+  [vgu_mean_arrival $free_pins] [llength $gated_pins] [vgu_mean_arrival $gated_pins]]
+
+# List the tap candidates: nets of the ungated clk tree, reached from the port through buffers alone
+set region_group [$block findGroup vddg]
+set root_net [[$block findBTerm clk] getNet]
+set candidates [list $root_net]
+set frontier [list $root_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getGroup] eq $region_group} {
+        continue
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend candidates $output
+        lappend next $output
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Give each SRAM a tap buffer, hung on the tree net that brings its clock closest to the lead ahead of the
+# earliest tenth of the registers that feed it. The tap stands beside the driver of that net and drives the long
+# wire to the SRAM itself, so that the tree's trunk sees one short stub. The first pick guesses the tap at 40 ps,
+# the next ones take the measured figure.
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach clock_pin $::vgu_macro_clock_pins {
+  set inst [$clock_pin getInst]
+  lassign [vgu_early_launch $inst 0.1] launch_count launch_arrival
+  set target [expr {$launch_arrival - $::env(VGU_MACRO_CLOCK_LEAD)}]
+  set tap [odb::dbInst_create $block $tap_master "[$inst getName]_clock_tap"]
+  [$tap findITerm VDD] connect [$block findNet VDD]
+  [$tap findITerm VSS] connect [$block findNet VSS]
+  set tap_net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  $clock_pin connect $tap_net
+  $tap setPlacementStatus PLACED
+  set pin_name "[$inst getName]/clk"
+
+  set delay 40.0
+  set input_net ""
+  set tried [dict create]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    set best_error 1e9
+    foreach net $candidates {
+      set error [expr {abs([vgu_net_arrival $net] + $delay - $target)}]
+      if {$error < $best_error && ![dict exists $tried $net]} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    if {$input_net ne ""} {
+      [$tap findITerm A] disconnect
+    }
+    set input_net $best
+    [$tap findITerm A] connect $input_net
+    vgu_place_beside_driver $tap $input_net
+    estimate_parasitics -placement
+    set reached [vgu_arrival $pin_name]
+    dict set tried $input_net [expr {abs($reached - $target)}]
+    set delay [expr {$reached - [vgu_net_arrival $input_net]}]
+  }
+
+  # Keep the tap that came closest
+  set closest [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+  if {$closest ne $input_net} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $closest
+    vgu_place_beside_driver $tap $closest
+    estimate_parasitics -placement
+  }
+  puts [format "cts_post: %s taps %s, clock at %.1f ps against %.1f (earliest tenth of %d feeding registers at %.1f)" \
+    [$inst getName] [$closest getName] [vgu_arrival $pin_name] $target $launch_count $launch_arrival]
+}
+
+# Keep the tree before repair, for timing studies
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Keep repair and clock buffers of the region in its fence, then legalise
+vddg_adopt_buffers "cts"
+vddg_adopt_clock_buffers "cts"
+detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
+check_placement -verbose
+vddg_connect_supply "cts"
+estimate_parasitics -placement
+
+# Report the repaired timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
