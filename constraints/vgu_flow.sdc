@@ -23,8 +23,9 @@ source [file join $constraints vgu_scan_ports.sdc]
 source [file join $constraints vgu_asynchronous.sdc]
 source [file join $constraints vgu_resets.sdc]
 
-# Leave the paths from scan_en itself untimed. Every sign-off mode holds it constant and it changes only while the
-# clocks are stopped, so no mode times it. Repair still keeps the slew and capacitance of its tree in limit, and
-# the scan paths from flop to flop stay timed because scan_en is left free.
+# Bound the paths from scan_en itself by two core periods rather than one. Every sign-off mode holds scan_en
+# constant and it changes only while the clocks are stopped, so no mode times it, but a bound keeps every scan
+# enable and clock-gate test enable a constrained endpoint. Repair still keeps the slew and capacitance of its
+# tree in limit, and the scan paths from flop to flop stay timed because scan_en is left free.
 set_input_delay {*}$clk_outside 0 [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_max_delay [expr {2 * $clk_period}] -from [get_ports scan_en]
