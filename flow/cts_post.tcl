@@ -50,6 +50,22 @@ proc vgu_place_beside_driver {inst net} {
   }
 }
 
+# Return the distance in um from the driver of a net to a point
+proc vgu_driver_distance {net x y} {
+  set block [ord::get_db_block]
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([$block getDbUnitsPerMicron])}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    }
+  }
+  return 0.0
+}
+
 # Return the arrival that a share of the registers feeding an SRAM's inputs reach first
 proc vgu_early_launch {inst share} {
   set input_pins {}
@@ -120,9 +136,9 @@ while {[llength $frontier]} {
 }
 
 # Give each SRAM a tap buffer, hung on the tree net that brings its clock closest to the lead ahead of the
-# earliest tenth of the registers that feed it. The tap stands beside the driver of that net and drives the long
-# wire to the SRAM itself, so that the tree's trunk sees one short stub. The first pick guesses the tap at 40 ps,
-# the next ones take the measured figure.
+# earliest tenth of the registers that feed it. The tap stands beside the driver of that net and drives the wire
+# to the SRAM itself, so that the tree's trunk sees one short stub. The tap's delay is modelled as 25 ps and a
+# part that grows with the distance from the driver to the SRAM's clock pin, refitted after each trial.
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach clock_pin $::vgu_macro_clock_pins {
   set inst [$clock_pin getInst]
@@ -138,14 +154,18 @@ foreach clock_pin $::vgu_macro_clock_pins {
   $tap setPlacementStatus PLACED
   set pin_name "[$inst getName]/clk"
 
-  set delay 40.0
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set per_micron 0.3
   set input_net ""
   set tried [dict create]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
     set best ""
     set best_error 1e9
     foreach net $candidates {
-      set error [expr {abs([vgu_net_arrival $net] + $delay - $target)}]
+      set error [expr {abs([vgu_net_arrival $net] + 25.0 + $per_micron * [vgu_driver_distance $net $pin_x $pin_y] \
+        - $target)}]
       if {$error < $best_error && ![dict exists $tried $net]} {
         set best $net
         set best_error $error
@@ -163,7 +183,13 @@ foreach clock_pin $::vgu_macro_clock_pins {
     estimate_parasitics -placement
     set reached [vgu_arrival $pin_name]
     dict set tried $input_net [expr {abs($reached - $target)}]
-    set delay [expr {$reached - [vgu_net_arrival $input_net]}]
+    if {abs($reached - $target) < 5.0} {
+      break
+    }
+    set distance [vgu_driver_distance $input_net $pin_x $pin_y]
+    if {$distance > 1.0} {
+      set per_micron [expr {max(0.0, ($reached - [vgu_net_arrival $input_net] - 25.0) / $distance)}]
+    }
   }
 
   # Keep the tap that came closest
