@@ -279,15 +279,20 @@ Clocking
 
 ``clk`` enters at the north edge. One tree serves the VDD registers and the
 macros. The region's branch passes an always-on clock gate
-(``vgu_clock_gate``) that sits in the north strip at the region's north end,
-on VDD. ``vgu_power_ctrl`` stops this gate during a power-down. ``scan_en``
-drives the test enable of every clock gate.
+(``vgu_clock_gate``) on VDD at the region's edge. ``vgu_power_ctrl`` stops
+this gate during a power-down. ``scan_en`` drives the test enable of every
+clock gate. Synthesis adds clock gates for groups of at least eight registers
+with a common enable, so the read-data, request and fill registers sit behind
+a second gate.
 
-The macros have a 50 ps input hold in their typical-only model, 55 ps with the
-10% derate applied to that model. Their clock pins are reached about 50 ps
-ahead of the registers that feed them. The address and write-data paths then
-meet hold without thousands of delay cells, and the read path gains the same
-50 ps. These figures rest on the typical-only macro model and are estimates.
+The tree is built for the registers alone, with the levels balanced across
+the clock gates. The macros have a 50 ps input hold in their typical-only
+model, 55 ps with the 10% derate applied to that model. After the tree is
+built, each macro gets a tap buffer of its own on the always-on tree, chosen
+so that its clock pin is reached about 50 ps ahead of the earliest tenth of
+the registers that feed it. The address and write-data paths then need fewer
+delay cells to meet hold, and the read path gains the same time. These
+figures rest on the typical-only macro model and are estimates.
 
 ``fclk`` serves only the AHB registers in the north strip. The crossings
 between the clocks are as follows.
@@ -446,37 +451,61 @@ Power grid and bumps
 
 M8 and M9 carry the straps, with stacked vias down to the rails. VDD covers
 everything but the region, VDDG covers the region, and VSS is joined in metal
-across the boundary. Bumps lie on a 50 um grid, aligned so that one bump
-column runs down the region's centre. Every bump over the region is VDDG, and
-elsewhere VDD and VSS alternate. Sign-off feeds each net only at its bumps.
+across the boundary: the region's VSS straps meet the core's on M9 at the
+region's north edge and on M8 at its west and east edges. M9 straps are
+2.4 um wide at a pitch of 10.8 um, and M8 straps are 0.36 um wide, each
+centred on a rail of its own net, so that it covers no via stack of the other
+net's rails.
+
+Bumps lie on a 50 um grid, aligned so that one bump column runs down the
+region's centre, with the region's north edge halfway between two rows. Every
+bump over the region is VDDG, and elsewhere VDD and VSS alternate in a
+checkerboard. On the 170.10 by 255.15 um core this gives 5 VDD, 4 VDDG and
+6 VSS bumps. Sign-off feeds each net only at its bumps, at a point on every
+M9 strap of the net under the bump's 16 um pad. The feed points are written
+from the floorplan by ``make bumps`` into the sign-off configuration.
 
 Scan
 ====
 
-Scan chains are stitched by location after placement. Each chain holds
-registers of one power domain and one clock, and chains hold at most about
-500 flip-flops. No chain ends on the first stage of a synchronizer.
+Every flip-flop but those of the reset synchronizers is a scan flip-flop
+(``SDFH``), swapped in after the floorplan. The chains are stitched by
+location in the placement stage, before legalization. Each chain holds
+registers of one power domain and one clock. The flip-flops of a group are cut
+into vertical stripes of equal count, one chain to a stripe, and a chain takes
+the flip-flops of one clock gate after another. A chain therefore changes
+clock branch only a few times, and each such hop needs hold buffers in shift
+mode. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 14 30
 
    * - Domain and clock
-     - Flip-flops (estimate)
+     - Scan flip-flops
      - Chains
+     - Ports
    * - VDDG, ``clk``
-     - about 4,150
-     - 9
+     - 4,563
+     - 9 of 507
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
    * - VDD, ``clk``
-     - about 2,260
-     - 5
+     - 2,249
+     - 5 of 449 or 450
+     - ``scan_in[13:9]``, ``scan_out[13:9]``
    * - VDD, ``fclk``
-     - about 200
+     - 69
      - 1
+     - ``scan_in[14]``, ``scan_out[14]``
 
-This gives 15 chains for about 6,600 flip-flops. The first synthesis sets the
-count, and the north pin plan leaves room for it. The scan outputs of the
-VDDG chains pass clamps, which are open in ``test_mode``.
+A chain holds at most 510 flip-flops, which lets the region's flip-flops fit
+in nine chains and keeps the 15 scan ports of the pin plan. The scan outputs
+of the VDDG chains pass an AND clamp on ``iso_n``, which is open in
+``test_mode``, and the other chains leave through a buffer. The ports of the
+``fclk`` chain are timed against ``fclk``, the others against ``clk``. In
+``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks
+run at 10 ns. Each scan flip-flop has only an inverting output, so a chain of
+L flip-flops returns its input L cycles later, inverted when L is odd.
 
 Budgets
 =======
@@ -699,6 +728,16 @@ power-down, BIST and reset.
 
 Neither model finds a counterexample to this specification and the
 interface.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1dfda5e, the last change to ``rtl/`` and the
+macro model in ``sim/``. At the freeze the testbench covers every line and
+branch of the RTL, and it catches 30 of 30 mutants, 19 of 20 with the BIST
+bench. Coverage and mutants run in CI. After the freeze every change to the
+RTL needs a reason from a report, a review or a failing test, and its commit
+states that reason.
 
 Figures from runs
 =================

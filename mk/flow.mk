@@ -148,10 +148,11 @@ placed-timing: $(PLACED_ODB)
 	  grep -A1 '^placed_timing\|^worst slack\|^tns' $(FLOW_WORK)/placed_timing_$$corner.txt | grep -v '^--'; \
 	done
 
-# Draw the placed design
-layout-image: $(PLACED_ODB)
-	@echo "flow: layout picture of $(notdir $(PLACED_ODB))"
-	VGU_DATABASE=$(PLACED_ODB) VGU_IMAGE=$(FLOW_WORK)/vgu_placed.png VGU_PIXELS_PER_UM=2 \
+# Draw the placed design, or another database (IMAGE_DATABASE=path)
+IMAGE_DATABASE ?= $(PLACED_ODB)
+layout-image: $(IMAGE_DATABASE)
+	@echo "flow: layout picture of $(notdir $(IMAGE_DATABASE))"
+	VGU_DATABASE=$(IMAGE_DATABASE) VGU_IMAGE=$(FLOW_WORK)/vgu_$(basename $(notdir $(IMAGE_DATABASE))).png VGU_PIXELS_PER_UM=2 \
 	  openroad -python -no_splash flow/layout_picture.py 2>&1 | grep '^layout_picture'
 
 # Hold the placed database and the settings to the floorplan and scan targets

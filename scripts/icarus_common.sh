@@ -30,7 +30,9 @@ rtl_files() {
 }
 
 # Give the sources of a netlist with the kit's cell models. The kit models only the RVT cells, so renamed
-# copies in the run folder stand in for LVT and SLVT.
+# copies in the run folder stand in for LVT and SLVT. Every copy gives the flip-flops and latches a 10 ps
+# clock-to-output delay: the clock tree has no delay in Icarus, and without it a register that sits fewer
+# buffers down the tree would pass its new value to one further down within the same edge.
 netlist_sources() {
   local netlist=$1
   local folder=$2/cells
@@ -39,10 +41,14 @@ netlist_sources() {
   mkdir -p $folder
   for model in $cells/asap7sc7p5t_*.v; do
     base=$(basename $model .v)
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $model > $folder/${base}_L.v
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $model > $folder/${base}_SL.v
+    for vt in R L SL; do
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
+          -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' \
+          -e 's/buf (Q, int_fwire_IQ);/buf #0.01 (Q, int_fwire_IQ);/' $model > $folder/${base}_$vt.v
+    done
   done
-  echo "sim/fakeram7_64x256.sv $netlist $cells/asap7sc7p5t_*.v $folder/*.v"
+  grep -q 'buf #0.01 (QN' $folder/*SEQ*_R.v || fail "no flip-flop output found to delay in the cell models"
+  echo "sim/fakeram7_64x256.sv $netlist $folder/*.v"
 }
 
 # Compile and simulate a bench, then judge it by its last line and its error lines:

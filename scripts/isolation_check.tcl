@@ -212,8 +212,17 @@ if {$mode eq "rtl"} {
   }
 }
 
+# Find the scan outputs of the region's chains, which leave through clamps that the flow adds
+set region_scan_outputs 0
+if {$mode eq "netlist"} {
+  foreach {match port} [regexp -all -inline {scan_out_clamp_(\d+)} [dict get $modules vgu]] {
+    set region_scan_outputs [expr {$region_scan_outputs | (1 << $port)}]
+  }
+}
+
 # Write the tasks that the bench includes
 set channel [open $output w]
+puts $channel "  localparam logic \[14:0\] REGION_SCAN_OUTPUTS = 15'h[format %04x $region_scan_outputs];"
 puts $channel "  localparam int REGION_OUTPUTS = [llength $region_outputs];"
 puts $channel "  localparam int REGION_FLOPS = [llength $region_flops];"
 puts $channel "  localparam int OUTSIDE_FLOPS = [llength $outside_flops];"

@@ -119,7 +119,8 @@
     end
   endfunction
 
-  // Name the outputs that are unknown
+  // Name the outputs that are unknown. scan_out is left out: in functional mode it shows the last register of
+  // its chain, which may be a data register without reset.
   function automatic string unknown_outputs();
     string names = "";
     if ($isunknown(req_ready)) names = {names, " req_ready"};
@@ -134,7 +135,6 @@
     if ($isunknown(hresp)) names = {names, " hresp"};
     if ($isunknown(hrdata)) names = {names, " hrdata"};
     if ($isunknown(pwr_down_ack)) names = {names, " pwr_down_ack"};
-    if ($isunknown(scan_out)) names = {names, " scan_out"};
     return names;
   endfunction
 

@@ -32,6 +32,9 @@ module vgu_isolation_check_tb;
       if (pwr_down_ack === 1'b1 && (res_valid !== 1'b0 || req_ready !== 1'b0)) begin
         fail($sformatf("res_valid %b req_ready %b while pwr_down_ack is 1", res_valid, req_ready));
       end
+      if (pwr_down_ack === 1'b1 && $isunknown(scan_out & REGION_SCAN_OUTPUTS)) begin
+        fail($sformatf("scan_out %b of the region's chains unknown while pwr_down_ack is 1", scan_out));
+      end
       if (unknown != 0) begin
         fail($sformatf("%0d flops or macros past the clamps are unknown", unknown));
         if (reports < 2) begin

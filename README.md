@@ -78,14 +78,17 @@ the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff --only lock,design,bench,mutants,goals`, the flow through placement, the floorplan check, the four-state checks and `signoff --early` on the placed database (20 minutes from an empty checkout on 15 cores) |
+| `make ci` | the test command: `signoff --only lock,design,bench,coverage,mutants,goals`, the flow through placement, the floorplan and scan check, the scan shift simulation and the four-state checks, and `signoff --early` on the placed database |
 | `make test` | builds the testbench with Verilator and runs every run of design.json |
 | `make model` | runs both Murphi models and their planted mutants (about 3 minutes, not in CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage under `build/flow`; a stage reruns when the content of its inputs changes |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage under `build/flow`; a stage reruns when the content of its inputs changes |
+| `make check-floorplan`, `make check-final` | hold the placed or the final database to the floorplan and scan targets: utilization, outline, SLVT share, macro orientation, keep-outs, pin sides, layers, fence and supply, and every scan chain |
+| `make scan-shift` | shifts through every chain of a database or netlist in Icarus (`NETLIST=path`, `CHAINS=path`) |
 | `make four-state-checks` | the reset and isolation checks in Icarus on the RTL and the synthesised netlist; `make reset-check` and `make isolation-check` take `NETLIST=path` |
+| `make bumps` | writes the bump feed points from the floorplan and fails if `signoff/vgu_bumps.toml` differs (`UPDATE=1` renews it) |
+| `make ir-maps` | draws the static drop of each supply from a sign-off run |
 | `make placed-timing`, `make layout-image`, `make route-estimate` | timing of the placed design at each corner, the layout picture, and a short global route estimate of congestion |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | builds to GDS, then runs `signoff run signoff/vgu.toml` and the project's own checks on the final design: bumps, final floorplan check, scan shift, reset and isolation checks, IR maps (`RECORD=1` renews `runs/signoff.csv`) |
 
 `build/` holds every built result and is not committed. The block is flat,
 so flat timing across a hierarchy does not apply.
