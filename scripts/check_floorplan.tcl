@@ -72,6 +72,9 @@ set region_box [lindex [$region getBoundaries] 0]
 set region_x [um [expr {([$region_box xMin] + [$region_box xMax]) / 2}]]
 set facing 0
 set data_spans {}
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_step [expr {[lindex $m4_tracks 1] - $m4_origin}]
 foreach inst $macros {
   set box [$inst getBBox]
   set centre_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -80,6 +83,18 @@ foreach inst $macros {
   set faces [expr {($pin_x - $centre_x) * ($region_x - $centre_x) > 0}]
   verdict "orientation [$inst getName]" $faces [format "%s, pins at x %.2f, macro centre %.2f, region centre %.2f" \
     [$inst getOrient] $pin_x $centre_x $region_x]
+
+  # Hold every signal pin on an M4 track, since the pins fill every track of their groups
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
+      if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_step} {
+        incr off_track
+      }
+    }
+  }
+  verdict "tracks [$inst getName]" [expr {$off_track == 0}] "$off_track signal pins off the M4 tracks"
   # Remember where the data pin groups meet the channel
   foreach bus {rd_out wd_in} {
     set low 1e9
@@ -246,6 +261,23 @@ source [file join [file dirname [file normalize [info script]]] .. flow scan_com
 set region_group [$block findGroup vddg]
 set iso_net [$block findNet iso_n]
 set chained 0
+
+# Return the net ahead of the buffers that repair put in front of a net
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 for {set port 0} {$port < $scan_inputs} {incr port} {
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]
   set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
@@ -254,15 +286,22 @@ for {set port 0} {$port < $scan_inputs} {incr port} {
   while {1} {
     set next {}
     set end_driver ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-        lappend next $inst
-      } elseif {[[$inst getMaster] findMTerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq $out_net} {
-        set end_driver $inst
+    # Follow the net through the buffers that repair put on it, to the next scan input or the scan output
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 200} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          lappend next $inst
+        } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq $out_net} {
+          set end_driver $inst
+        } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
     }
     if {[llength $next] > 1} {
@@ -284,7 +323,7 @@ for {set port 0} {$port < $scan_inputs} {incr port} {
   set supplies [lsort -unique [lmap flop $flops {expr {[$flop getGroup] eq $region_group ? "VDDG" : "VDD"}}]]
   if {$end_driver eq ""} {
     lappend problems "does not reach scan_out\[$port\]"
-  } elseif {$supplies eq "VDDG" && [[$end_driver findITerm B] getNet] ne $iso_net} {
+  } elseif {$supplies eq "VDDG" && [buffered_source [[$end_driver findITerm B] getNet]] ne $iso_net} {
     lappend problems "region chain leaves through [$end_driver getName], not a clamp on iso_n"
   }
   if {[llength $flops] == 0 || [llength $flops] > $::env(VGU_SCAN_MAX_LENGTH)} {
