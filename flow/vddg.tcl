@@ -46,11 +46,13 @@ proc vddg_connect_supply {label} {
   }
 }
 
-# Add to the fence each buffer that repair put on a net driven from inside it, so that it stays on VDDG and
-# nothing but a clamp crosses the boundary
+# Add to the fence each buffer that repair put inside the region on a net driven from the fence, so that it stays
+# on VDDG. A buffer that global placement put outside the region stays on VDD: pulling the long buffer chains
+# of the region's outputs in as well crowded the region's edge until legalisation found no place for its cells.
 proc vddg_adopt_buffers {label} {
   set block [ord::get_db_block]
   set group [$block findGroup vddg]
+  set region [lindex [[$block findRegion vddg] getBoundaries] 0]
   set adopted 0
   set changed 1
   while {$changed} {
@@ -60,6 +62,12 @@ proc vddg_adopt_buffers {label} {
         continue
       }
       if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x <= [$region xMin] || $x >= [$region xMax] || $y <= [$region yMin] || $y >= [$region yMax]} {
         continue
       }
       set input ""
@@ -137,3 +145,4 @@ proc vddg_adopt_clock_buffers {label} {
   }
   puts "$label: $adopted clock buffers and dummy loads of the region's branch joined the fence"
 }
+
