@@ -736,7 +736,8 @@ The RTL is frozen at commit 1dfda5e, the last change to ``rtl/`` and the
 macro model in ``sim/``. At the freeze the runs of the testbench together
 cover every line and branch of the RTL. They catch all 30 mutants and 19 of
 the 20 control mutants, counting the BIST bench with a faulty macro, and 29
-and 16 with the main testbench alone (run signoff-first-full-pass). The
+and 16 with the main testbench alone (sign-off function group on commit
+ed10960, record flow-first-pass). The
 survivor, the first stage of the ``frst_n`` synchronizer in the ``clk``
 domain stuck at 1, cannot be told apart at the ports. Coverage and mutants
 run in CI. After the freeze every change to the RTL needs a reason from a

@@ -146,3 +146,41 @@ proc vddg_adopt_clock_buffers {label} {
   puts "$label: $adopted clock buffers and dummy loads of the region's branch joined the fence"
 }
 
+# Add to the fence every buffer that repair put on a net driven from it and that legalisation left outside, and
+# move each to the nearest point just inside the region's edge, where the next legalisation places it. Taken
+# into the fence where global placement had left them, beside the bank scheduler's dense cells, they left the
+# legaliser no place for those cells.
+proc vddg_pull_in_buffers {label} {
+  set block [ord::get_db_block]
+  set group [$block findGroup vddg]
+  set region [lindex [[$block findRegion vddg] getBoundaries] 0]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set pulled 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL"} {
+        continue
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq $group} {
+          $group addInst $inst
+          set box [$inst getBBox]
+          set x [expr {min(max([$box xMin], [$region xMin] + $margin), [$region xMax] - $margin - [$box getDX])}]
+          set y [expr {min(max([$box yMin], [$region yMin] + $margin), [$region yMax] - $margin - [$box getDY])}]
+          $inst setLocation $x $y
+          incr pulled
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  puts "$label: $pulled buffers driven from the region joined the fence and were moved into it"
+}
+

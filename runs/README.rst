@@ -126,8 +126,25 @@ did not reach the stage that gives the figure.
      - 0 (2 iterations)
      - \-
      - 46.1%, 7,552 um2
+   * - routing-offtrack-pins
+     - 6f3c09e
+     - detailed route, stopped (DRT-0255)
+     - -98.9 ps (global route)
+     - -2,155 ps
+     - +4.5 ps
+     - 0
+     - \-
+     - \-
+   * - flow-first-pass
+     - 8953b67
+     - global route repair, stopped
+     - -33.9 ps (clock tree)
+     - -178 ps
+     - +10.8 ps
+     - 0
+     - \-
+     - 46.3% placed
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
-(``make route-estimate``), not from the flow's global routing stage, which has
-not been run.
+(``make route-estimate``), except in the last two rows, which give the flow's global routing stage.

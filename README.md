@@ -17,8 +17,12 @@ edges, the fenced VDDG region in the middle (green), VDD logic in the
 channels and the north strip (blue), and the blockages in front of the macro
 data pins (pink).
 
-The block is not signed off. It has been taken through placement, and the
-clock tree, routing, GDS and the sign-off of the layout are still to come.
+The block is not signed off. The flow now runs on to the clock tree, global
+routing and detailed routing, with the scan chains stitched and each SRAM on
+its own clock tap, but no run has yet finished detailed routing, so there is
+no GDS and the layout sign-off has not run (runs/flow-first-pass.rst). The
+SDC sets no limit on clock-path slew, so the clock-pin slew check does not
+apply.
 
 ## Targets and results
 
@@ -29,7 +33,7 @@ timing, 4 mW per macro) are estimates.
 
 | Target (specification) | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup WNS +52.4 ps, TNS 0, hold WNS +38.5 ps (fast corner +7.4 ps) after placement | placement-region-density | b1b3234 | met at placement; tree and routing not run |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | after the clock tree, by the flow's estimate: setup WNS -33.9 ps, TNS -178 ps, hold WNS +10.8 ps; placed with ideal clocks +52.4 ps | flow-first-pass, placement-region-density | 8953b67, b1b3234 | not met; routing not finished |
 | Fabric clock 400 MHz, scan shift 100 MHz | constraints for func, func_off and shift pass `signoff --early` | placement-split-crossbar | 1dfda5e | constraints only |
 | Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode, passed by `signoff --early` (sdc) | placement-split-crossbar | 1dfda5e | slack after routing not run |
 | Latency at most 9 cycles under the latency condition | 8 cycles | bench-first-pass | c1021e7 | met on RTL |
@@ -39,11 +43,11 @@ timing, 4 mW per macro) are estimates.
 | Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-floorplan` passes | placement-region-density | b1b3234 | met |
 | Signals on M1 to M7, power on M8 and M9 | signal layers M1 to M7; VDD, VDDG and VSS straps on M8 and M9 | power-grid-vddg-m8 | 9efe766 | met at placement; routing not run |
 | SLVT on at most 25% of cells | 0 of 57,551 cells after placement | placement-region-density | b1b3234 | met |
-| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | not run | | | open |
+| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | not run; 15 bumps (5 VDD, 4 VDDG, 6 VSS) with feed points written from the floorplan | | | open |
 | Isolation check on the final netlist | passes on the RTL and the synthesised netlist; the final netlist does not exist yet | four-state-checks | aa4add4 | open for the final netlist |
 | No control output unknown after reset (own four-state check) | passes on the RTL and the synthesised netlist | four-state-checks | aa4add4 | open for the final netlist |
 | Memory BIST passes on all eight macros | passes on RTL (`+test=bist`), and a failing macro is reported (BIST bench with a faulty macro) | mutants-first-draw | 3078658 | RTL only; netlist not run |
-| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench) | mutants-first-draw | 3078658 | met |
+| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | flow-first-pass (sign-off function group) | ed10960 | met; RTL frozen at 1dfda5e |
 
 A two-iteration global route estimate of the placed design now shows no
 overflow, with the crossbar split by macro and the region placed densely, but
