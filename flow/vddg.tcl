@@ -47,8 +47,8 @@ proc vddg_connect_supply {label} {
 }
 
 # Add to the fence each buffer that repair put inside the region on a net driven from the fence, so that it stays
-# on VDDG. A buffer that global placement put outside the region stays on VDD: pulling the long buffer chains
-# of the region's outputs in as well crowded the region's edge until legalisation found no place for its cells.
+# on VDDG. Buffers outside the region are left to vddg_pull_in_buffers, which runs only after placement's first
+# legalisation; after the clock tree and global routing they stay on VDD, a weakness listed in the run record.
 proc vddg_adopt_buffers {label} {
   set block [ord::get_db_block]
   set group [$block findGroup vddg]

@@ -43,6 +43,11 @@ working session during the repair after global routing.
    * - Global route, before repair
      - 0 overflow, 1,296,937 um
 
+The placed design of commit 350e5b1, from the CI run of a fresh clone (the
+fence's 38,217 cells on VDDG, 13,898 on VDD):
+
+.. image:: pictures/vgu_placed_chains.png
+
 What was not run: detailed routing to the end, the routing ECO, the final
 stage and GDS, ``signoff run`` on a routed design, the own checks on the final
 netlist, IR drop and power. The four-state, reset and scan shift checks pass
@@ -55,3 +60,8 @@ cycle, latency 8, 100% of lines and branches, 30 of 30 mutants and 19 of 20
 control mutants (29 and 16 with the main testbench alone). The survivor is
 the first stage of the ``frst_n`` synchronizer in the ``clk`` domain stuck at
 1, which cannot be told apart at the ports.
+
+Weakness: after the clock tree and global routing, repair buffers on nets
+driven from the region are adopted into the fence only when repair put them
+inside the region. Any left outside stay on VDD, with an input that floats
+while VDDG is off. check_floorplan counts them on the final database.
