@@ -3,9 +3,19 @@
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
 set block [ord::get_db_block]
 
-# Extract the routed wires and read the slack at both corners
+# Extract the routed wires and give them to the timer at each corner: extraction alone annotates nothing, and one
+# read_spef without a corner leaves the fast corner on the wrong parasitics
+proc route_eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(VGU_RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) route_eco_$name.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VGU_RCX_RULES)
+route_eco_extract before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "route_eco: routed slack before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -52,6 +62,6 @@ puts "route_eco: [dict size $changed_nets] nets to route again"
 # Route the changes
 global_route -end_incremental
 detailed_route {*}$::all_args
-extract_parasitics -ext_model_file $::env(VGU_RCX_RULES)
+route_eco_extract after
 puts [format "route_eco: routed slack after repair, setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
