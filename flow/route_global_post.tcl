@@ -10,13 +10,26 @@ vddg_adopt_buffers "global_route"
 detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup and hold at both corners, then legalise again
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-vddg_adopt_buffers "global_route"
-detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+# Repair setup and hold at both corners, legalise again, and route globally afresh. The hold buffers land among
+# dense cells, so legalisation moves some 20,000 cells, and the incremental router then spent over half an hour in
+# maze routing on one thread without ending (runs/global-route-incremental.rst); a full route takes about a minute.
+# A second round repairs what the legalisation cost, if anything.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  if {$round > 1} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "global_route: after round %d, setup %.1f ps, hold %.1f ps" [expr {$round - 1}] $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+      break
+    }
+  }
+  repair_timing_helper
+  vddg_adopt_buffers "global_route"
+  detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
+}
 
 # Check the region's supply and the legal placement
 vddg_connect_supply "global_route"
