@@ -144,6 +144,15 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - 46.3% placed
+   * - global-route-incremental
+     - e31a523
+     - global route, incremental route stopped by hand
+     - +10.1 ps (global route, before legalisation)
+     - \-
+     - +15.0 ps
+     - 0
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
