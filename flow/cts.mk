@@ -14,6 +14,8 @@ export VGU_FLOW_SDC = $(VGU_ROOT)/constraints/vgu_flow.sdc
 
 # Clock the SRAMs this far ahead of the registers that feed them, which covers their 50 ps input hold
 export VGU_MACRO_CLOCK_LEAD = 50
+# Longest step between repeaters from an SRAM clock tap to its clock pin, in um
+export VGU_MACRO_CLOCK_STEP = 40
 
 # Repair margins at both corners
 export HOLD_SLACK_MARGIN = 15

@@ -66,6 +66,54 @@ proc vgu_driver_distance {net x y} {
   return 0.0
 }
 
+# Run a chain of repeaters from an SRAM's tap to its clock pin, along the tap's row and then the pin's column,
+# with a repeater at most VGU_MACRO_CLOCK_STEP um from the next. A single wire of up to 210 um from the tap read
+# up to 95 ps apart between placement and global-route parasitics; with repeaters every 40 um the two agree
+# within 8 ps (runs/macro-clock-taps.rst). Any chain that an earlier trial built is removed first.
+proc vgu_build_chain {tap clock_pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [[$clock_pin getInst] getName]
+  for {set k 1} {[set old [$block findInst "${name}_clock_rep$k"]] ne "NULL"} {incr k} {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $clock_pin disconnect
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  lassign [$tap getLocation] x0 y0
+  set box [$clock_pin getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil(double($length) / ($::env(VGU_MACRO_CLOCK_STEP) * $dbu))) - 1)}]
+  set net [[$tap findITerm Y] getNet]
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$k * $length / ($count + 1)}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set repeater [odb::dbInst_create $block $master "${name}_clock_rep$k"]
+    [$repeater findITerm VDD] connect [$block findNet VDD]
+    [$repeater findITerm VSS] connect [$block findNet VSS]
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_clock_$k"]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+  }
+  $clock_pin connect $net
+  return $count
+}
+
 # Return the arrival that a share of the registers feeding an SRAM's inputs reach first
 proc vgu_early_launch {inst share} {
   set input_pins {}
@@ -136,9 +184,10 @@ while {[llength $frontier]} {
 }
 
 # Give each SRAM a tap buffer, hung on the tree net that brings its clock closest to the lead ahead of the
-# earliest tenth of the registers that feed it. The tap stands beside the driver of that net and drives the wire
-# to the SRAM itself, so that the tree's trunk sees one short stub. The tap's delay is modelled as 25 ps and a
-# part that grows with the distance from the driver to the SRAM's clock pin, refitted after each trial.
+# earliest tenth of the registers that feed it. The tap stands beside the driver of that net and drives a chain
+# of repeaters to the SRAM itself, so that the tree's trunk sees one short stub. The delay of tap and chain is
+# modelled as 25 ps and a part that grows with the distance from the driver to the SRAM's clock pin, refitted
+# after each trial.
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach clock_pin $::vgu_macro_clock_pins {
   set inst [$clock_pin getInst]
@@ -180,6 +229,7 @@ foreach clock_pin $::vgu_macro_clock_pins {
     set input_net $best
     [$tap findITerm A] connect $input_net
     vgu_place_beside_driver $tap $input_net
+    vgu_build_chain $tap $clock_pin
     estimate_parasitics -placement
     set reached [vgu_arrival $pin_name]
     dict set tried $input_net [expr {abs($reached - $target)}]
@@ -198,10 +248,11 @@ foreach clock_pin $::vgu_macro_clock_pins {
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $closest
     vgu_place_beside_driver $tap $closest
-    estimate_parasitics -placement
   }
-  puts [format "cts_post: %s taps %s, clock at %.1f ps against %.1f (earliest tenth of %d feeding registers at %.1f)" \
-    [$inst getName] [$closest getName] [vgu_arrival $pin_name] $target $launch_count $launch_arrival]
+  set repeaters [vgu_build_chain $tap $clock_pin]
+  estimate_parasitics -placement
+  puts [format "cts_post: %s taps %s through %d repeaters, clock at %.1f ps against %.1f (earliest tenth of %d feeding registers at %.1f)" \
+    [$inst getName] [$closest getName] $repeaters [vgu_arrival $pin_name] $target $launch_count $launch_arrival]
 }
 
 # Keep the tree before repair, for timing studies
