@@ -153,6 +153,24 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - \-
+   * - routing-first-detail
+     - fd4c804
+     - detailed route, iteration 5 (not finished)
+     - -87.7 ps (global route)
+     - -1,892 ps
+     - +11.9 ps
+     - 0
+     - 26,974 after iteration 4
+     - \-
+   * - macro-clock-taps
+     - af6e5ba
+     - global route, tap repeaters
+     - -2.1 ps (global route)
+     - -2.1 ps
+     - -2.1 ps
+     - 0
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

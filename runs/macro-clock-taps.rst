@@ -139,5 +139,41 @@ feeding registers' clock arrival less 50 ps):
 The search tries six tree nets for each SRAM, chosen by a linear delay model;
 where none of them came closer, the SRAM stays up to 37 ps early, which costs
 setup on its inputs and gives its outputs as much. A finer search (more
-trials, or a delay cell in the chain) is open. Global and detailed routing
-have not yet run with the change.
+trials, or a delay cell in the chain) is open.
+
+The global-route stage then ran on the same databases (af6e5ba, 3 threads),
+against the run of fd4c804 that had the single wires (12 threads); figures
+are the flow's estimates with both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - single wire (fd4c804)
+     - repeaters (af6e5ba)
+   * - hold buffers at the clock tree
+     - 6,142
+     - 4,255
+   * - setup WNS after the tree's repair
+     - +8.98 ps
+     - +9.04 ps
+   * - first repair at global route: setup endpoints, WNS
+     - 287, -81.5 ps
+     - 225, -61.5 ps
+   * - hold endpoints, hold buffers, in that repair
+     - 1,929, 708 by the progress table (the summary line says 2)
+     - 1,312, 192
+   * - legalisation after it: cells moved, total displacement, wire length
+     - 23,063, 73,810 um, +6%
+     - 15,848 um in all, +1%
+   * - time of the global-route hook
+     - 3,689 s
+     - 1,897 s
+   * - after the hook: setup WNS, TNS, hold WNS
+     - -87.7 ps, -1,892 ps, +11.9 ps
+     - -2.1 ps, -2.1 ps, -2.1 ps
+   * - overflow, wire length
+     - 0, 1,359,133 um
+     - 0, 1,269,581 um
+
+Detailed routing has not yet run with the change.

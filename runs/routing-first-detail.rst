@@ -1,0 +1,60 @@
+First detailed route of the whole block
+=======================================
+
+Run: ``make signoff THREADS=12 RECORD=1`` from a fresh clone on commit
+fd4c804 (placement and clock tree built on e31a523 and reused, since their
+inputs did not change). It went through global routing with the two-round
+repair of fd4c804 and was still in detailed routing when this record was
+written; no routing ECO, final stage, GDS or ``signoff run`` on the layout
+has run yet. Figures are the flow's own estimates with both corners loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Clock tree, after repair
+     - setup WNS +8.98 ps, hold WNS +12.84 ps, 6,142 hold buffers
+   * - Global route, first route
+     - 0 overflow, 1,249,701 um
+   * - Global route, round 1 (repair, legalisation, full route)
+     - setup +10.1 ps and hold +15.0 ps before legalisation; legalisation moved
+       73,810 um in all; after the new route: setup -78.0 ps, hold -62.0 ps, 0 overflow,
+       1,359,133 um
+   * - Global route, round 2
+     - 372 setup and 283 hold endpoints repaired (47 hold buffers); after
+       legalisation and a new route: setup WNS -87.7 ps, TNS -1,892 ps, hold WNS +11.9 ps,
+       0 overflow
+   * - Time of the global-route hook
+     - 3,689 s
+
+At the end of global routing 111 endpoints missed setup, all write-data pins
+of ``u_bank0/u_sram_hi`` (40) and ``u_bank2/u_sram_lo`` (71). The worst path
+runs from ``u_mbist/bist_en`` (clock at 591 ps) through its fan-out tree into
+``u_bank0/u_sram_hi/u_macro/wd_in[138]``, whose clock arrived at 392 ps, so
+the SRAM was clocked 200 ps ahead of the register instead of 50. The cause
+is the single long wire from each SRAM's clock tap, whose delay the placement
+and global-route estimates put up to 95 ps apart (record macro-clock-taps,
+fixed in af6e5ba; with that fix the same global-route stage ends at -2.1 ps).
+
+Detailed routing, violations after each iteration (12 threads, peak memory
+35 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 109,606
+     - 18 min 55 s
+   * - 1
+     - 69,021
+     - 25 min 46 s
+   * - 2
+     - 69,033
+     - 22 min 29 s
+   * - 3
+     - 36,497
+     - about 20 min

@@ -17,12 +17,17 @@ edges, the fenced VDDG region in the middle (green), VDD logic in the
 channels and the north strip (blue), and the blockages in front of the macro
 data pins (pink).
 
-The block is not signed off. The flow now runs on to the clock tree, global
-routing and detailed routing, with the scan chains stitched and each SRAM on
-its own clock tap, but no run has yet finished detailed routing, so there is
-no GDS and the layout sign-off has not run (runs/flow-first-pass.rst). The
-SDC sets no limit on clock-path slew, so the clock-pin slew check does not
-apply.
+The block is not signed off. The flow runs to global routing with no
+overflow, and the first detailed route of the whole block was still running
+(26,974 violations after its fifth pass, 2,268 of them a Rect Only class on
+M6 that did not fall in any pass) when the figures below were taken, so
+there is no GDS, no final netlist and no layout sign-off yet
+(runs/routing-first-detail.rst). The SRAM clock taps now reach their pins
+through repeaters, which brought the global-route estimate from -87.7 ps to
+-2.1 ps (runs/macro-clock-taps.rst); detailed routing has not run with them.
+The SDC sets no limit on clock-path slew, so the clock-pin slew check does
+not apply. The figures come from the commits named in the table; the newest
+is af6e5ba.
 
 ## Targets and results
 
@@ -33,7 +38,7 @@ timing, 4 mW per macro) are estimates.
 
 | Target (specification) | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | after the clock tree, by the flow's estimate: setup WNS -33.9 ps, TNS -178 ps, hold WNS +10.8 ps; placed with ideal clocks +52.4 ps | flow-first-pass, placement-region-density | 8953b67, b1b3234 | not met; routing not finished |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | by the flow's estimate after global routing: setup WNS -2.1 ps, TNS -2.1 ps, hold WNS -2.1 ps with the tap repeaters; -87.7 ps, TNS -1,892 ps, hold +11.9 ps without them; placed with ideal clocks +52.4 ps | macro-clock-taps, routing-first-detail, placement-region-density | af6e5ba, fd4c804, b1b3234 | not met; detailed routing not finished |
 | Fabric clock 400 MHz, scan shift 100 MHz | constraints for func, func_off and shift pass `signoff --early` | placement-split-crossbar | 1dfda5e | constraints only |
 | Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode, passed by `signoff --early` (sdc) | placement-split-crossbar | 1dfda5e | slack after routing not run |
 | Latency at most 9 cycles under the latency condition | 8 cycles | bench-first-pass | c1021e7 | met on RTL |
@@ -41,18 +46,19 @@ timing, 4 mW per macro) are estimates.
 | About 50,000 cells, `SLOTS` 8 to 16 | 53,210 at synthesis with `SLOTS` = 16 (about 38,000 estimated at 8); 57,551 placed | placement-split-crossbar, placement-region-density | 1dfda5e, b1b3234 | `SLOTS` = 16 |
 | Outline 1.5 times as tall as wide, 48% utilization | 170.10 x 255.15 um (1.500), 46.1% | placement-region-density | b1b3234 | ratio met; utilization 1.9 points under, since repair added fewer buffers |
 | Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-floorplan` passes | placement-region-density | b1b3234 | met |
-| Signals on M1 to M7, power on M8 and M9 | signal layers M1 to M7; VDD, VDDG and VSS straps on M8 and M9 | power-grid-vddg-m8 | 9efe766 | met at placement; routing not run |
+| Signals on M1 to M7, power on M8 and M9 | signal layers M1 to M7; VDD, VDDG and VSS straps on M8 and M9 | power-grid-vddg-m8, routing-first-detail | 9efe766, fd4c804 | met at placement and global route (0 overflow); detailed routing not finished |
 | SLVT on at most 25% of cells | 0 of 57,551 cells after placement | placement-region-density | b1b3234 | met |
 | Static IR drop within 3% on VDD and VDDG at 1.25 times peak | not run; 15 bumps (5 VDD, 4 VDDG, 6 VSS) with feed points written from the floorplan | | | open |
 | Isolation check on the final netlist | passes on the RTL and the synthesised netlist; the final netlist does not exist yet | four-state-checks | aa4add4 | open for the final netlist |
 | No control output unknown after reset (own four-state check) | passes on the RTL and the synthesised netlist | four-state-checks | aa4add4 | open for the final netlist |
-| Memory BIST passes on all eight macros | passes on RTL (`+test=bist`), and a failing macro is reported (BIST bench with a faulty macro) | mutants-first-draw | 3078658 | RTL only; netlist not run |
+| Memory BIST passes on all eight macros | passes on RTL (`+test=bist`), and a failing macro is reported (BIST bench with a faulty macro) | mutants-first-draw | 3078658 | RTL only; `signoff run` (gatesim) runs `+test=bist` on the final netlist, which does not exist yet |
 | Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | flow-first-pass (sign-off function group) | ed10960 | met; RTL frozen at 1dfda5e |
 
-A two-iteration global route estimate of the placed design now shows no
-overflow, with the crossbar split by macro and the region placed densely, but
-no detailed route has been run to confirm it. The run records in `runs/` give
-the details, and
+Global routing of the whole block now shows no overflow (1,269,581 um with
+the tap repeaters), with the crossbar split by macro and the region placed
+densely. Detailed routing took about 20 minutes a pass on 12 threads and came
+down from 109,606 violations to 26,974 in five passes; whether it ends clean
+is not yet known. The run records in `runs/` give the details, and
 `signoff/pending` lists every check that is not yet met, with its reason.
 
 ## Repository
