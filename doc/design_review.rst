@@ -199,8 +199,8 @@ whether each one passed.
        placed at a density of about 0.80, and routing is derated by layer.
        The estimate is now clean, and the flow's global route of the whole
        block has no overflow. The first detailed route came down from
-       109,606 violations to 26,974 in five passes and had not ended when
-       last read, so the finding stays open until detailed routing ends
+       109,606 violations to 19,443 in seven passes and was then
+       stopped, so the finding stays open until detailed routing ends
        clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

@@ -155,12 +155,12 @@ did not reach the stage that gives the figure.
      - \-
    * - routing-first-detail
      - fd4c804
-     - detailed route, iteration 5 (not finished)
+     - detailed route, stopped after pass 7
      - -87.7 ps (global route)
      - -1,892 ps
      - +11.9 ps
      - 0
-     - 26,974 after iteration 4
+     - 19,443 after pass 7
      - \-
    * - macro-clock-taps
      - af6e5ba

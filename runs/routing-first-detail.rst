@@ -4,9 +4,8 @@ First detailed route of the whole block
 Run: ``make signoff THREADS=12 RECORD=1`` from a fresh clone on commit
 fd4c804 (placement and clock tree built on e31a523 and reused, since their
 inputs did not change). It went through global routing with the two-round
-repair of fd4c804 and was still in detailed routing when this record was
-written; no routing ECO, final stage, GDS or ``signoff run`` on the layout
-has run yet. Figures are the flow's own estimates with both corners loaded.
+repair of fd4c804 and was stopped in detailed routing; no routing ECO, final
+stage, GDS or ``signoff run`` on the layout has run yet. Figures are the flow's own estimates with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -57,4 +56,35 @@ Detailed routing, violations after each iteration (12 threads, peak memory
      - 22 min 29 s
    * - 3
      - 36,497
+     - 28 min 25 s
+   * - 4
+     - 26,974
      - about 20 min
+   * - 5
+     - 22,381
+     - about 20 min
+   * - 6
+     - 19,443
+     - about 20 min
+
+Each pass left about 2,270 Rect Only violations on M6, the same number from
+the first pass on, so the router does not remove them. The router's report
+after the fifth pass places all 2,265 of them at the west pins (x = 0.032
+um), three for each pin: the pins were 0.064 um squares centred on an M6
+track, and the router's 0.032 um wire leaving one made a T, which M6's
+rect-only rule forbids. The east pins on M6 and the north pins on M5 had
+none. (A first guess, the grid's via stacks through M6, was checked on the
+floorplan database and ruled out: pdngen already covers each stack's two
+enclosures on M6 with one rectangle.)
+
+Change (flow/pins.tcl, after eaecf82): west and east pins are now 0.072 um
+deep and 0.032 um tall, the width of an M6 wire, which meets M6's minimum
+area (0.0021875 um2). Placed on the floorplan database of this run, a west
+pin spans exactly the y range of the router's wire on its track (147.968 to
+148.000 um for ``req_elem[102]``). The change moves the floorplan, so the
+next run starts from there; it has not yet been routed.
+
+The run was stopped after the seventh pass (19,443 violations, 2,265 of them
+the Rect Only at the west pins), since those could not fall and the router
+would have run all its passes; the routing ECO, the final stage, the GDS and
+``signoff run`` on the layout did not run.

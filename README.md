@@ -18,9 +18,10 @@ channels and the north strip (blue), and the blockages in front of the macro
 data pins (pink).
 
 The block is not signed off. The flow runs to global routing with no
-overflow, and the first detailed route of the whole block was still running
-(26,974 violations after its fifth pass, 2,268 of them a Rect Only class on
-M6 that did not fall in any pass) when the figures below were taken, so
+overflow, and the first detailed route of the whole block was stopped after
+its seventh pass with 19,443 violations ( about 2,270 of them Rect Only at
+the west pins on M6, which no pass removed and which the pin size of the
+next run avoids) when the figures below were taken, so
 there is no GDS, no final netlist and no layout sign-off yet
 (runs/routing-first-detail.rst). The SRAM clock taps now reach their pins
 through repeaters, which brought the global-route estimate from -87.7 ps to
@@ -57,8 +58,8 @@ timing, 4 mW per macro) are estimates.
 Global routing of the whole block now shows no overflow (1,269,581 um with
 the tap repeaters), with the crossbar split by macro and the region placed
 densely. Detailed routing took about 20 minutes a pass on 12 threads and came
-down from 109,606 violations to 26,974 in five passes; whether it ends clean
-is not yet known. The run records in `runs/` give the details, and
+down from 109,606 violations to 19,443 in seven passes and was then
+stopped; whether it ends clean is not yet known. The run records in `runs/` give the details, and
 `signoff/pending` lists every check that is not yet met, with its reason.
 
 ## Repository
