@@ -69,7 +69,7 @@ proc vgu_driver_distance {net x y} {
 # Run a chain of repeaters from an SRAM's tap to its clock pin, along the tap's row and then the pin's column,
 # with a repeater at most VGU_MACRO_CLOCK_STEP um from the next. A single wire of up to 210 um from the tap read
 # up to 95 ps apart between placement and global-route parasitics; with repeaters every 40 um the two agree
-# within 8 ps (runs/macro-clock-taps.rst). Any chain that an earlier trial built is removed first.
+# within 11 ps (runs/macro-clock-taps.rst). Any chain that an earlier trial built is removed first.
 proc vgu_build_chain {tap clock_pin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -65,6 +65,16 @@ for region in block.getRegions():
     for box in region.getBoundaries():
         paint(box, (0, 100, 0), outline=True)
 
+# Mark the SRAM clock taps and their repeaters in red, 3 um across so that they show
+marks = 0
+for inst in block.getInsts():
+    if "_clock_tap" in inst.getName() or "_clock_rep" in inst.getName():
+        x, y = inst.getLocation()
+        half = int(1.5 * block.getDbUnitsPerMicron())
+        paint(odb.Rect(x - half, y - half, x + half, y + half), (220, 30, 30))
+        marks += 1
+print(f"layout_picture: {marks} SRAM clock taps and repeaters marked")
+
 print(f"layout_picture: cells on VDD {counts.get('VDD', 0)}, on VDDG {counts.get('VDDG', 0)}")
 
 # Write the PNG

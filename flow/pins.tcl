@@ -28,15 +28,17 @@ proc ports_matching {patterns} {
   return [lsort -command bit_order $names]
 }
 
-# Pin size in um, x then y. A west or east pin on M6 is as tall as an M6 wire (0.032) and 0.072 deep, which meets
-# the layer's minimum area: the router's wire then continues the pin as one rectangle, where a 0.064 um square
+# Pin size in um, x then y. A west or east pin is as tall as a wire of its layer (0.032 on M6) and 0.072 deep,
+# which meets M6's minimum area, so that the router's wire can continue the pin as one rectangle. A 0.064 um square
 # pin and the thinner wire made a T that breaks M6's rect-only rule (2,265 Rect Only violations at the west pins
-# in every pass of the first detailed route, runs/routing-first-detail.rst). North pins on M5 showed none.
-proc pin_size {edge} {
+# in every pass of the first detailed route, runs/routing-first-detail.rst); the new size is not yet routed.
+# North pins on M5 showed none and keep their size.
+proc pin_size {edge layer} {
   if {$edge eq "north"} {
     return {0.064 0.064}
   }
-  return {0.072 0.032}
+  set tech [ord::get_db_tech]
+  return [list 0.072 [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]]
 }
 
 # Spread a list of pins evenly along one edge between two coordinates
@@ -51,7 +53,7 @@ proc place_along {edge layer names from to} {
       east { set location [list $core_ux $position] }
       north { set location [list $position $core_uy] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [pin_size $edge] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [pin_size $edge $layer] -force_to_die_boundary
     set position [expr {$position + $step}]
   }
   puts [format "pins: %d on the %s edge (%s) from %.1f to %.1f um, %.3f um apart" $count $edge $layer $from $to $step]

@@ -70,9 +70,9 @@ two estimates of the flow disagree by up to 95 ps:
      - 493.0
      - 493.4
 
-The taps are chosen on the placement estimate, so with one wire the SRAMs
-were clocked up to 80 ps earlier than planned once the design was routed
-globally. In the run of fd4c804 the worst setup path at global route,
+The taps are chosen on the placement estimate, so with one wire the four
+SRAMs with about 145 um of wire were clocked 70 to 77 ps earlier than planned
+once the design was routed globally. In the run of fd4c804 the worst setup path at global route,
 -87.7 ps, ran from ``u_mbist/bist_en`` into ``u_bank0/u_sram_hi``'s write
 data, whose clock arrived 200 ps before that register's. 111 endpoints
 missed setup, all SRAM write-data pins of ``u_bank0/u_sram_hi`` and
@@ -177,3 +177,9 @@ are the flow's estimates with both corners loaded:
      - 0, 1,269,581 um
 
 Detailed routing has not yet run with the change.
+
+The global-routed database of af6e5ba, drawn by ``flow/layout_picture.py``
+(``make layout-image``): the eight taps and 24 repeaters in red, VDDG cells
+green, VDD cells blue, SRAMs grey, keep-outs pink:
+
+.. image:: pictures/vgu_grt_taps.png

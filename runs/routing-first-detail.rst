@@ -84,6 +84,31 @@ pin spans exactly the y range of the router's wire on its track (147.968 to
 148.000 um for ``req_elem[102]``). The change moves the floorplan, so the
 next run starts from there; it has not yet been routed.
 
+The router's count after the seventh pass, from the run's log (the rows
+Corner Spacing and Recheck, 13 violations in all, left out)::
+
+   [INFO DRT-0199]   Number of violations = 19443.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0    701      0    408      0     45      0     18      0
+   EOL                747      0    522      0    391      0    127      0     19      0      6
+   Metal Spacing      454      0    647      0    148      0    114      0     44      0     12
+   Rect Only            0      0      0      0      0      0      0      0   2265      0      0
+   Short             2091    120   1312     23    810     13    202      3     58      1      8
+   eolKeepOut        3216      0   1814      0   2315      0    651      0    107      0     18
+
+and three of the Rect Only markers of the report after the fifth pass, one
+pin's::
+
+   violation type: Rect Only
+           srcs: net:req_elem[102]
+           bbox = (0.0320, 147.9520) - (0.0640, 148.0000) on Layer M6
+   violation type: Rect Only
+           srcs: net:req_elem[102]
+           bbox = (0.0320, 147.9680) - (0.0960, 148.0000) on Layer M6
+   violation type: Rect Only
+           srcs: net:req_elem[102]
+           bbox = (0.0320, 147.9680) - (0.0640, 148.0160) on Layer M6
+
 The run was stopped after the seventh pass (19,443 violations, 2,265 of them
 the Rect Only at the west pins), since those could not fall and the router
 would have run all its passes; the routing ECO, the final stage, the GDS and
