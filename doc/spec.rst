@@ -1024,10 +1024,11 @@ did not fit beside its macros at 12 um, and the region is 63.4 um wide.
 The sustained run gives 16 elements per cycle for distinct-bank gathers and a
 latency of 8 cycles.
 
-At placement, with ideal clocks, the slow corner has a setup slack of +52.4 ps
-and the fast corner a hold slack of +7.4 ps. A two-iteration global route
-estimate shows no overflow once the region is placed at a density of about
-0.80, which the blockages in the channels bring about. After routing, the run of
+The region is placed at the global placer's target density of 0.72. Packed
+at about 0.81, as placement blockages in the channels made it, the region put
+the west read registers in a band at its west edge where every layer from M2
+to M6 was nearly full, and detailed routing did not converge there (record
+placement-density-trial). After routing, the run of
 98e90f9 (signoff-second-routed) misses setup by 96.8 ps at the slow corner in
 the crossbar selects and hold by 10.3 ps at the fast corner on 15 fill
 staging paths, in func, func_off and shift. The sustained run's fill-free

@@ -49,10 +49,9 @@ puts [format "fence: vddg (%.3f %.3f) to (%.3f %.3f) holds %d instances of u_gat
   $region_lx $region_ly $region_ux $region_uy $members]
 
 # Keep cells out of the channel rows in front of each macro's read-data and write-data pins, whose wires take
-# every M4 track there, so that no supply via stack can land on those rows. The rows there are cut, and each
-# span also gets a placement blockage. The global placer counts the blockages as fixed area of the VDDG region
-# too, which raises the region's target density from 0.55 to about 0.80. With the crossbar split by macro, that
-# packing halves the global route's wire length and clears its overflow.
+# every M4 track there, so that no supply via stack can land on those rows. The rows there are cut. They get no
+# placement blockage, because the global placer counts every blockage as fixed area of the VDDG region too and
+# would place the region at about 0.80 instead of PLACE_DENSITY.
 set margin $row_height
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -76,11 +75,10 @@ foreach inst [$block getInsts] {
     }
     set ly [expr {floor(([um [$box yMin]] + $low - $margin) / $row_height) * $row_height}]
     set uy [expr {ceil(([um [$box yMin]] + $high + $margin) / $row_height) * $row_height}]
-    set blockage [odb::dbBlockage_create $block [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]]
     lappend keepouts [list $lx $ly $ux $uy]
   }
 }
-puts "keepouts: [llength $keepouts] channel blockages in front of the SRAM data pins"
+puts "keepouts: [llength $keepouts] channel spans in front of the SRAM data pins"
 
 # Cut the rows under the keep-outs, so that they carry no rails and no via stacks. Cut them also a few sites
 # outside the region's sides, so that the region's VDDG rails and the channels' VDD rails do not touch, and take
