@@ -1,0 +1,38 @@
+# After global placement: fill staging registers beside their columns
+
+source [file join $::env(FLOW_SETTINGS) geometry.tcl]
+
+# Move each staging register into the channel of the column that it writes, at the height where global placement
+# left it. The fill input register drives both staging registers, so the placer pulls about a third of the east
+# ones to the west channel. There they take the fill bus from a short wire and drive the east SRAMs across the
+# region, which needed some 800 hold buffers in the west channel and put the fill bus's crossing after the
+# staging register instead of before it.
+set moved 0
+foreach side {west east} {
+  if {$side eq "west"} {
+    set channel_lx $west_column_ux
+    set channel_ux $region_lx
+  } else {
+    set channel_lx $region_ux
+    set channel_ux $east_column_lx
+  }
+  set x [dbu [expr {($channel_lx + $channel_ux) / 2.0}]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match u_fill_port/${side}_* [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [expr {min([$box yMin], [dbu $column_top] - [$box getDY])}]
+    if {[um [$box xMin]] < $channel_lx || [um [$box xMax]] > $channel_ux} {
+      $inst setLocation [expr {$x - [$box getDX] / 2}] $y
+      incr moved
+    }
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 960 "place: no ${side} staging register of u_fill_port found"
+  }
+  puts [format "place: %d %s staging registers, channel %.3f to %.3f um" $count $side $channel_lx $channel_ux]
+}
+puts "place: $moved staging registers moved into their channel"
