@@ -21,8 +21,13 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is added here
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The platform sets TECH_LEF itself too, so the flow's copy is named here
+PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+FLOW_TECH_LEF := $(FLOW_WORK)/tech/asap7_tech_vgu.lef
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VGU_RTL_DIR=$(VGU_RTL_DIR) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VGU_RTL_DIR=$(VGU_RTL_DIR) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       TECH_LEF=$(FLOW_TECH_LEF)
 FLOW_OPENROAD = openroad -no_splash -threads $(FLOW_CORES) -exit
 
 # A setting of the flow as ORFS sees it, for a recipe's shell
@@ -31,7 +36,7 @@ flow_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 # Inputs of each stage, whose content decides whether it runs again. A stage's stamp also covers the inputs of
 # the stages before it, so that a change anywhere upstream reaches it.
 SYNTH_INPUTS = $(sort $(wildcard $(VGU_RTL_DIR)/*.sv)) flow/config.mk flow/synth.mk flow/synth.tcl \
-               flow/vgu_clock_gate.v $(wildcard constraints/*.sdc)
+               flow/vgu_clock_gate.v flow/tech_lef.py $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/floorplan.mk flow/core_size.tcl flow/geometry.tcl \
                    flow/pins.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/vddg.tcl flow/pdn.tcl flow/pdn_post.tcl flow/checks.tcl flow/macros_post.tcl \
@@ -53,13 +58,19 @@ endef
 
 flow-force:
 
-$(FLOW_STAMPS)/synth.sha: flow-force
+# Write the flow's technology LEF. Stages follow the generator's content through the synthesis stamp, so the
+# file's date is not a prerequisite of any stage.
+$(FLOW_TECH_LEF): $(PLATFORM_TECH_LEF) flow/tech_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/tech_lef.py $< $@
+
+$(FLOW_STAMPS)/synth.sha: flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(SYNTH_INPUTS))
 
-$(FLOW_STAMPS)/floorplan.sha: $(SYNTH_ODB) flow-force
+$(FLOW_STAMPS)/floorplan.sha: $(SYNTH_ODB) flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
-$(FLOW_STAMPS)/place.sha: $(FLOORPLAN_ODB) flow-force
+$(FLOW_STAMPS)/place.sha: $(FLOORPLAN_ODB) flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
 
 # Synthesise, then read every mode's constraints on the netlist, and keep no database whose constraints fail
@@ -100,13 +111,13 @@ $(PLACED_ODB): $(FLOW_STAMPS)/place.sha
 
 place: $(PLACED_ODB)
 
-$(FLOW_STAMPS)/cts.sha: $(PLACED_ODB) flow-force
+$(FLOW_STAMPS)/cts.sha: $(PLACED_ODB) flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
 
-$(FLOW_STAMPS)/grt.sha: $(CTS_ODB) flow-force
+$(FLOW_STAMPS)/grt.sha: $(CTS_ODB) flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(GRT_INPUTS) $(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
 
-$(FLOW_STAMPS)/finish.sha: $(ROUTED_ODB) flow-force
+$(FLOW_STAMPS)/finish.sha: $(ROUTED_ODB) flow-force | $(FLOW_TECH_LEF)
 	$(call content_stamp,$(FINISH_INPUTS) $(GRT_INPUTS) $(CTS_INPUTS) $(PLACE_INPUTS) $(FLOORPLAN_INPUTS))
 
 # Build the clock tree, hang the SRAMs on their taps and repair
