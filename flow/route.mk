@@ -4,6 +4,7 @@
 # legalisation
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/route_global_post.tcl
+export VGU_ROUTED_RC_SCALE = 1.2
 
 # ECO on the routed design: repair what the extracted parasitics show and route the changed nets again
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_eco.tcl

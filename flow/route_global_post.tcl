@@ -1,6 +1,7 @@
 # After global routing: repair on routed parasitics, with the region's new buffers kept in its fence
 
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
+source [file join $::env(FLOW_SETTINGS) routed_rc.tcl]
 
 # Repair slew, capacitance and fanout, then legalise the new buffers
 estimate_parasitics -global_routing
