@@ -16,9 +16,10 @@ export VGU_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export VGU_SKEW_TOLERANCE = 15
 
 # Leaf trees under each branch point and clock gate. The branches are balanced after the tree, on their port
-# registers, against the latest branch.
+# registers, against the latest branch. Leaf clusters span at most 30 um: with the builder's 50 um, a leaf of nine
+# fill input registers reached 62 ps of clock slew at TT after routing (run 98e90f9), over the 60 ps limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_L \
-  -tree_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L
+  -tree_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L -sink_clustering_max_diameter 30
 
 # Repair after the tree, in POST_CTS_TCL, with the constraints read again under propagated clocks
 export SKIP_CTS_REPAIR_TIMING = 1
