@@ -197,6 +197,61 @@ proc vgu_pin_inst {pin_name} {
   return [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
 }
 
+# Return the nets of the ungated clk tree outside the region, reached from the port through buffers alone
+proc vgu_trunk_nets {} {
+  set block [ord::get_db_block]
+  set region_group [$block findGroup vddg]
+  set root_net [[$block findBTerm clk] getNet]
+  set nets [list $root_net]
+  set frontier [list $root_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst getGroup] eq $region_group} {
+          continue
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+# Return the clock pins of the registers behind a clock gate, through the buffers of its tree
+proc vgu_gate_register_pins {gate} {
+  set pins {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins "[$inst getName]/CLK"
+        } elseif {[string match BUF* $master] && [set output [[$inst findITerm Y] getNet]] ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
 # Sort the port registers of every interface by the branch that clocks them
 set port_pins [lsort -unique [concat [vgu_port_register_pins in {req_valid req_wide req_elem[*] req_tag[*]}] \
   [vgu_port_register_pins in {fill_valid fill_bank[*] fill_row[*] fill_data[*]}] [vgu_port_register_pins out {res_*}]]]
@@ -247,10 +302,76 @@ dict for {branch pins} $branch_pins {
   }
 }
 
+# Hang each clock gate whose registers come late on an earlier net of the trunk. A gate on a branch net sits
+# below that net's own tree and below the delay that balances the branch's port registers, so the fill path's
+# east staging registers came 140 ps after the target. The new clock input is chosen as for the SRAM taps, with
+# the delay from the gate's clock pin to its registers kept and the wire to the gate refitted after each trial.
+set tolerance $::env(VGU_SKEW_TOLERANCE)
+set trunk_nets [vgu_trunk_nets]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getGroup] ne "NULL"} {
+    continue
+  }
+  set pins [vgu_gate_register_pins $gate]
+  if {![llength $pins] || [vgu_branch_of $gate] eq ""} {
+    continue
+  }
+  set clock_pin "[$gate getName]/CLK"
+  set clock_iterm [$gate findITerm CLK]
+  set start_net [$clock_iterm getNet]
+  set start_mean [vgu_mean_arrival $pins]
+  if {$start_mean - $target < $tolerance} {
+    continue
+  }
+  set internal [expr {$start_mean - [vgu_arrival $clock_pin]}]
+  lassign [$gate getLocation] gate_x gate_y
+  set per_micron 0.3
+  set tried [dict create $start_net [expr {$start_mean - $target}]]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    set best_error 1e9
+    foreach net $trunk_nets {
+      if {[dict exists $tried $net]} {
+        continue
+      }
+      set error [expr {abs([vgu_net_arrival $net] + $per_micron * [vgu_driver_distance $net $gate_x $gate_y] \
+        + $internal - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    estimate_parasitics -placement
+    set mean [vgu_mean_arrival $pins]
+    dict set tried $best [expr {$mean - $target}]
+    if {abs($mean - $target) < $tolerance} {
+      break
+    }
+    set distance [vgu_driver_distance $best $gate_x $gate_y]
+    if {$distance > 1.0} {
+      set per_micron [expr {max(0.0, ([vgu_arrival $clock_pin] - [vgu_net_arrival $best]) / $distance)}]
+    }
+  }
+
+  # Keep the net that came closest
+  set closest [lindex [lsort -real -stride 2 -index 1 [dict map {net late} $tried {expr {abs($late)}}]] 0]
+  if {[$clock_iterm getNet] ne $closest} {
+    $clock_iterm disconnect
+    $clock_iterm connect $closest
+    estimate_parasitics -placement
+  }
+  puts [format "cts_post: gate %s, %d registers from %.1f ps to %.1f ps against %.1f, clock from %s" \
+    [$gate getName] [llength $pins] $start_mean [vgu_mean_arrival $pins] $target [$closest getName]]
+}
+
 # Then bring every leaf net whose registers are early to the target, with delay buffers in front of its registers.
 # The tree builder balances each listed net on its own, so the registers on a branch net itself come well ahead
 # of those behind the branch's clock gates.
-set tolerance $::env(VGU_SKEW_TOLERANCE)
 set register_iterms {}
 foreach inst [$block getInsts] {
   if {[string match *DF* [[$inst getMaster] getName]] && [vgu_branch_of $inst] ne ""} {
@@ -316,31 +437,8 @@ foreach inst [$block getInsts] {
 puts [format "cts_post: %d free clk registers at %.1f ps, %d gated ones at %.1f" [llength $free_pins] \
   [vgu_mean_arrival $free_pins] [llength $gated_pins] [vgu_mean_arrival $gated_pins]]
 
-# List the tap candidates: nets of the ungated clk tree, reached from the port through buffers alone
-set region_group [$block findGroup vddg]
-set root_net [[$block findBTerm clk] getNet]
-set candidates [list $root_net]
-set frontier [list $root_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [$inst getGroup] eq $region_group} {
-        continue
-      }
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend candidates $output
-        lappend next $output
-      }
-    }
-  }
-  set frontier $next
-}
+# List the tap candidates
+set candidates [vgu_trunk_nets]
 
 # Give each SRAM a tap buffer, hung on the tree net that brings its clock closest to the lead ahead of the
 # registers that drive its address and control. The tap stands beside the driver of that net and drives a chain
