@@ -203,7 +203,9 @@ whether each one passed.
      - Serious
      - The crossbar is built as one partial select per macro beside that
        macro's read data, joined by an OR for each slot bit, the region is
-       placed at a density of about 0.80, and routing is derated by layer.
+       placed at a target density of 0.72 (0.81 up to 98e90f9, through
+       channel blockages that the placer counted as the region's area), and
+       routing is derated by layer.
        The estimate is now clean, and the flow's global route of the whole
        block has no overflow. The first detailed route came down from
        109,606 violations to 19,443 in seven passes and was then

@@ -318,7 +318,7 @@ branch points:
 A clock gate joins the branch of the centre of its registers, wherever the
 placer put the gate itself. The tree builder then grows a leaf tree under
 each branch net and under the output of each clock gate, and nothing above
-them. Every clock gate uses
+them, with leaf clusters at most 30 um across. Every clock gate uses
 ICGx4, because the ICGx1 that synthesis picks takes about 90 ps at the slow
 corner behind a 115 ps slew.
 
@@ -328,16 +328,27 @@ trunk to the hub takes about 60 ps, the chain of three buffers over the
 tree of three to five levels 100 to 170 ps, so the fill registers behind the
 fill path's gates arrive at about 410 ps. After the tree is built, every other
 branch gets BUFx4 delay buffers at the hub until its port registers arrive
-with the latest branch, and every leaf whose registers still come more than
-15 ps early gets delay buffers in front of them. On the placement of the
+with the latest branch. A gate that hangs on a branch net comes below that
+net's own tree and below those delay buffers, which put the east staging
+registers about 140 ps after the target. A gate whose registers come more
+than 15 ps late is therefore moved to the trunk net that brings them closest
+to the target, found as for the macro taps below; the east staging gate then
+hangs on the west branch's tree, as the fill input register's gate does.
+Last, every leaf whose registers still come more than 15 ps early gets delay
+buffers in front of them. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the
 slow corner, against the limit of 47 ps (5% of the period). These figures are
 placement estimates. On the routed run of 98e90f9, sign-off reads a mean of
-391 ps at the slow corner, and 2 of its 1,553 port registers, both fill
-staging registers, lie beyond the limit; that run still placed a clock gate
-by its own place rather than by its registers'.
+391 ps at the slow corner, and 2 of its 1,553 port registers, both east
+staging registers, lie beyond the limit.
+
+The derate of 5% applies to the whole insertion delay, less the part that
+launch and capture share. On the worst read-data path of that run the read
+and merge registers arrive within 1 ps of each other, but the capture clock
+is read early by 55 ps, of which the common part of the tree gives back
+36 ps.
 
 The macros have a 50 ps input hold in their typical-only model, 55 ps with
 the 10% derate applied to that model. Each macro gets a tap buffer and a
@@ -467,7 +478,10 @@ facing the pin groups therefore hold no cells. The channel logic sits in the
 gaps between the groups and beside the address and control pins. The two
 groups take 24.6 um of each macro's 46.8 um, so about 89 um of the 187.2 um
 channel height can hold cells, about 800 um2 in each channel. The first
-placement run checks the channel logic against that.
+placement run checks the channel logic against that. The staging registers
+of each column are moved into its channel after global placement, at the
+height where the placer left them, because the fill input register drives
+both sets and the placer left some of the east ones in the west channel.
 
 Routing layers
 --------------
@@ -601,6 +615,23 @@ about 900 ps), so about 870 ps is usable.
      - under 800 ps
      - 64:1 select with up to 190 um of vertical span, the height of a macro
        column. This is the binding path, with about 70 ps left.
+
+Repair margins
+--------------
+
+The flow repairs on estimated parasitics, and each margin covers what the
+estimate misses on the routed design. Slew and capacitance are repaired to
+75% and 80% of their limits, because the routed read-data nets into the
+crossbar came out up to 28% slower than the placement estimate (408 ps
+against 320 ps at the slow corner on c611dfc). After global routing the
+wire resistance and capacitance of M2 to M7 are scaled by 1.2 for repair
+only. On the routed run of 98e90f9 sign-off's extraction read 13% more wire
+capacitance than the global route's estimate over all nets, 17 to 26% more on
+nets above 10 fF and 24% more on the crossbar's nets. Between the two, the
+worst read-data path lost 114 ps, 31 ps of it on one select net of 27 loads.
+Setup is repaired with 10 ps to spare and hold with 5 ps inside the block.
+The flow's constraints give every port 15 ps of hold margin on top, because
+with none ``scan_in`` missed hold at the fast corner by 12.9 ps after routing.
 
 Ports
 -----

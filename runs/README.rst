@@ -225,6 +225,15 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - \-
+   * - placement-density-trial
+     - a09bd95 with the region at 0.65 and 0.72
+     - detailed placement, route estimate
+     - -146.9 ps (0.72), -165.5 ps (0.65), -202.3 ps before
+     - -3,428 ps (0.72)
+     - fast -0.5 ps (0.72)
+     - 28 (0.72), 10 (0.65), 2 iterations
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
