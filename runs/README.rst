@@ -225,6 +225,15 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - \-
+   * - port-hold-margin-trial
+     - 3968117 with 5 ps at the data ports
+     - global route
+     - -15.5 ps (wires scaled by 1.2)
+     - -15 ps
+     - -11.7 ps
+     - 0
+     - \-
+     - \-
    * - placement-density-trial
      - a09bd95 with the region at 0.65 and 0.72
      - detailed placement, route estimate
