@@ -623,12 +623,15 @@ The flow repairs on estimated parasitics, and each margin covers what the
 estimate misses on the routed design. Slew and capacitance are repaired to
 75% and 80% of their limits, because the routed read-data nets into the
 crossbar came out up to 28% slower than the placement estimate (408 ps
-against 320 ps at the slow corner on c611dfc). After global routing the
-wire resistance and capacitance of M2 to M7 are scaled by 1.2 for repair
-only. On the routed run of 98e90f9 sign-off's extraction read 13% more wire
-capacitance than the global route's estimate over all nets, 17 to 26% more on
-nets above 10 fF and 24% more on the crossbar's nets. Between the two, the
+against 320 ps at the slow corner on c611dfc). After global routing, and
+after that repair, the wire resistance and capacitance of M2 to M7 are
+scaled by 1.2 for timing repair only. On the routed run of 98e90f9
+sign-off's extraction read 13% more wire capacitance than the global
+route's estimate over all nets, 17 to 26% more on nets above 10 fF and 24%
+more on the crossbar's nets. Between the two, the
 worst read-data path lost 114 ps, 31 ps of it on one select net of 27 loads.
+With the scale applied to slew repair as well, repair after global routing
+added about 1,100 buffers more to the region (run of 3968117).
 Setup is repaired with 10 ps to spare and hold with 5 ps inside the block.
 The flow's constraints give every port 15 ps of hold margin on top, because
 with none ``scan_in`` missed hold at the fast corner by 12.9 ps after routing.

@@ -1,7 +1,6 @@
 # After global routing: repair on routed parasitics, with the region's new buffers kept in its fence
 
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
-source [file join $::env(FLOW_SETTINGS) routed_rc.tcl]
 
 # Repair slew, capacitance and fanout, then legalise the new buffers
 estimate_parasitics -global_routing
@@ -10,6 +9,11 @@ global_route -start_incremental
 vddg_pull_in_buffers "global_route"
 detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Time the repair on wires scaled for routing. Slew and capacitance were repaired before with their own margins
+# on the plain estimate: with the scale as well, repair put about 1,100 more buffers into the region than on
+# 98e90f9, and much of the routed residue of 3968117 lies among them.
+source [file join $::env(FLOW_SETTINGS) routed_rc.tcl]
 
 # Repair setup and hold at both corners, legalise again, and route globally afresh. The hold buffers land among
 # dense cells, so legalisation moves some 20,000 cells, and the incremental router then spent over half an hour in
