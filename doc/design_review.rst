@@ -216,7 +216,11 @@ whether each one passed.
        tiles were nearly clean. With the drawn clock tree the hold buffers
        left those rows, and the route of 98e90f9 came down from 86,268 to
        5,212, 40% of them in two tiles at the region's west edge, where the
-       west column's read registers stand in a band of about 7.5 um. The
-       finding stays open until detailed routing ends clean.
+       west column's read registers stand in a band of about 7.5 um. With
+       the region at 0.72 that band is no longer full on every layer, but
+       the route of 3968117 left about 2.5 times the residue, in the west
+       channel's gap rows among hold buffers and in the region among slew
+       repair buffers. The finding stays open until detailed routing ends
+       clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

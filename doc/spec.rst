@@ -1061,12 +1061,13 @@ latency of 8 cycles.
 The region is placed at the global placer's target density of 0.72. Packed
 at about 0.81, as placement blockages in the channels made it, the region put
 the west read registers in a band at its west edge where every layer from M2
-to M6 was nearly full, and detailed routing did not converge there (record
-placement-density-trial). After routing, the run of
-98e90f9 (signoff-second-routed) misses setup by 96.8 ps at the slow corner in
-the crossbar selects and hold by 10.3 ps at the fast corner on 15 fill
-staging paths, in func, func_off and shift. The sustained run's fill-free
-window draws 101.2 mW, and the static drop is 1.85% on VDD, 1.20% on VDDG and
-2.16% on VSS. The final database holds 63,241 placed cells at 48.2%
-utilization. Each figure comes from the run record of the same name in the
-runs folder.
+to M6 was nearly full (record placement-density-trial). The first run routed
+at 0.72, on 3968117, left 15,177 routing violations against 5,212 on
+98e90f9, in the west channel's gap rows and across the region, with other
+changes in the same run (record signoff-third-routed). After routing, that
+run misses setup by 32.2 ps at the slow corner on 16 fill inputs and hold by
+1.0 ps at the fast corner, in func and func_off, and hold in shift too. The
+sustained run's fill-free window draws 96.9 mW, and the static drop is 1.85%
+on VDD, 1.07% on VDDG and 2.06% on VSS. The final database holds 59,197
+placed cells at 48.0% utilization. Each figure comes from the run record of
+the same name in the runs folder.

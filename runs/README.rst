@@ -225,6 +225,15 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - \-
+   * - signoff-third-routed
+     - 5229e36, resumed from the tree on 3968117
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - -32.2 ps (sign-off, func SS)
+     - -0.194 ns
+     - -1.0 ps (func FF)
+     - 0
+     - 15,177 after pass 7 (router); 72,917 (sign-off rules); 17,237 drc markers
+     - 48.0% final
    * - port-hold-margin-trial
      - 3968117 with 5 ps at the data ports
      - global route

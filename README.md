@@ -10,31 +10,32 @@ a switched rail (VDDG) behind clamps, while the banks, the fill path, BIST and
 the AHB-Lite registers stay on VDD. The block is hardened flat in ASAP7 at
 943 ps (1.06 GHz) with OpenROAD-flow-scripts.
 
-![Final layout](runs/pictures/vgu_final.png)
+![Final layout](runs/pictures/vgu_final_3968117.png)
 
-The picture shows the final database: macro columns at the west and east
-edges, the fenced VDDG region in the middle (green), VDD logic in the
-channels and the north strip (blue), the keep-outs in front of the macro
-data pins (pink), and the SRAM clock taps with their repeaters (red).
+The picture shows the final database of 3968117: macro columns at the west
+and east edges, the fenced VDDG region in the middle (green), VDD logic in
+the channels and the north strip (blue), with the channel rows in front of
+the macro data pins left empty, and the SRAM clock taps with their repeaters
+(red).
 
-The block is not signed off. The latest whole run from a clean checkout to
-GDS and through `signoff run` in all three modes ended in SIGNOFF FAIL on
-commit 98e90f9 (runs/signoff-second-routed.rst). Function, gate-level
-simulation of the final netlist (BIST included), equivalence, structure,
-crossings, placement, grid, power, IR drop and the constraint checks pass;
-the static drop is 1.85% on VDD, 1.20% on VDDG and 2.16% on VSS against 2.4%.
-Routing, DRC, LVS, slack, clock port skew and slew do not: detailed routing
-was capped at seven passes and left 5,212 violations at the VDDG region's
-west edge, setup misses by 96.8 ps at the slow corner in the crossbar
-selects, and two port registers of the fill path lie outside the skew
-limit. The project's own checks, the UPF check among them, pass on the
+The block is not signed off. The latest whole run to GDS and through
+`signoff run` in all three modes ended in SIGNOFF OPEN on commit 3968117
+(runs/signoff-third-routed.rst; a fresh clone of 5229e36 resumed from the
+clock tree on 3968117, which changes only the clock tree's hook). Function,
+gate-level simulation of the final netlist (BIST included), equivalence,
+structure, crossings, placement, grid, power, IR drop and the constraint
+checks pass; the static drop is 1.85% on VDD, 1.07% on VDDG and 2.06% on
+VSS against 2.4%. Routing, DRC, LVS, slack, clock slew and cell slew do
+not: detailed routing was capped at seven passes and left 15,177
+violations, setup misses by 32.2 ps at the slow corner on 16 fill inputs
+and hold by 1.0 ps at the fast corner, and a clock gate moved up the trunk
+slows the clock edges of the fill registers to 106.8 ps at TT. Port skew
+passes, no read-data path misses setup, and the V1 enclosure markers are
+gone. The project's own checks, the UPF check among them, pass on the
 final netlist. The figures below come from the commits named in the table;
-the newest is 98e90f9. Three changes came after that run and are checked
-at global route or on the floorplan only: each clock gate joins the branch
-of its registers and hold repair inside the block keeps a 5 ps margin
-(runs/clock-trunk-trial.rst), and the grid's extra SRAM stacks no longer
-carry V2 and V3 into the macros. The SDC sets no limit on clock-path slew,
-so the project's clock-pin slew check does not apply.
+the newest is 3968117. df1b2a2 takes the wire scale off slew repair and is
+not yet routed. The SDC sets no limit on clock-path slew, so the project's
+clock-pin slew check does not apply.
 
 ## Targets and results
 
@@ -45,30 +46,30 @@ timing, 4 mW per macro) are estimates.
 
 | Target (specification) | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | sign-off on the routed GDS: func setup WNS -96.8 ps at SS (41 endpoints, read registers through the crossbar selects to merge), hold WNS -10.3 ps at FF (15 endpoints, fill input to east staging register), every port path met; by the flow's estimate after global routing setup -1.7 ps, hold +7.4 ps | signoff-second-routed | 98e90f9 | not met |
-| Fabric clock 400 MHz, scan shift 100 MHz | fclk: setup and hold met in func and func_off at every corner (port skew 3.2 ps); shift: setup met, hold -10.3 ps at FF as in func | signoff-second-routed | 98e90f9 | fclk met; shift hold not met |
-| Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode; `signoff` passes sdc and constrained on the routed design, and every port path meets setup and hold | signoff-second-routed | 98e90f9 | met |
-| Latency at most 9 cycles under the latency condition | 8 cycles on RTL; the bench passes on the final netlist | bench-first-pass, signoff-second-routed | c1021e7, 98e90f9 | met |
-| 16 elements per cycle for distinct-bank gathers | 16 | bench-first-pass, signoff-second-routed | c1021e7, 98e90f9 | met |
-| About 50,000 cells, `SLOTS` 8 to 16 | 53,202 at synthesis with `SLOTS` = 16 (45,938 logic cells); 63,241 placed in the final database | signoff-second-routed | 98e90f9 | `SLOTS` = 16 |
-| Outline 1.5 times as tall as wide, 48% utilization | 170.10 x 255.15 um (1.500), 43,401 um2 against the goal of 43,500, 48.2% final | signoff-second-routed | 98e90f9 | met |
-| Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-final` passes on 6_final.odb | signoff-second-routed | 98e90f9 | met |
-| Signals on M1 to M7, power on M8 and M9 | signal wires on M2 to M7, straps on M8 and M9; `signoff` passes top_layer and top_supply_layer; 5,212 routing violations left | signoff-second-routed | 98e90f9 | layers met; routing not clean |
-| SLVT on at most 25% of cells | 213 of 67,810 cells (0.3%) in the final database | signoff-second-routed | 98e90f9 | met |
-| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.20%, VSS 2.16% at 101.2 mW, against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*.png | signoff-second-routed | 98e90f9 | met |
-| Isolation check on the final netlist | passes on 6_final.v; the UPF check finds a clamp on `iso_n` on each of the 580 nets that leave VDDG | signoff-second-routed | 98e90f9 | met |
-| No control output unknown after reset (own four-state check) | passes on 6_final.v | signoff-second-routed | 98e90f9 | met |
-| Memory BIST passes on all eight macros | passes on RTL and on the final netlist (`+test=bist` in gatesim), and a failing macro is reported (BIST bench with a faulty macro) | signoff-second-routed | 98e90f9 | met |
-| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | signoff-second-routed | 98e90f9 | met; RTL frozen at 1dfda5e |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | sign-off on the routed GDS: func setup WNS -32.2 ps at SS (16 endpoints, fill inputs to the fill input register), hold WNS -1.0 ps at FF (2 endpoints, fill input register to west staging register); the read data to merge paths meet | signoff-third-routed | 3968117 | not met |
+| Fabric clock 400 MHz, scan shift 100 MHz | fclk: setup and hold met in func and func_off at every corner; shift: setup met, hold -1.0 ps at FF as in func | signoff-third-routed | 3968117 | fclk met; shift hold not met |
+| Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode; `signoff` passes sdc and constrained on the routed design; 16 fill inputs miss setup by up to 32.2 ps | signoff-third-routed | 3968117 | fills not met |
+| Latency at most 9 cycles under the latency condition | 8 cycles on RTL; the bench passes on the final netlist | bench-first-pass, signoff-third-routed | c1021e7, 3968117 | met |
+| 16 elements per cycle for distinct-bank gathers | 16 | bench-first-pass, signoff-third-routed | c1021e7, 3968117 | met |
+| About 50,000 cells, `SLOTS` 8 to 16 | 53,202 at synthesis with `SLOTS` = 16 (45,938 logic cells); 59,197 placed in the final database | signoff-third-routed | 3968117 | `SLOTS` = 16 |
+| Outline 1.5 times as tall as wide, 48% utilization | 170.10 x 255.15 um (1.500), 43,401 um2 against the goal of 43,500, 48.0% final | signoff-third-routed | 3968117 | met |
+| Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-final` passes on 6_final.odb | signoff-third-routed | 3968117 | met |
+| Signals on M1 to M7, power on M8 and M9 | signal wires on M2 to M7, straps on M8 and M9; `signoff` passes top_layer and top_supply_layer; 15,177 routing violations left (5,212 on 98e90f9) | signoff-third-routed | 3968117 | layers met; routing not clean |
+| SLVT on at most 25% of cells | 230 of 63,766 cells (0.4%) in the final database | signoff-third-routed | 3968117 | met |
+| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.07%, VSS 2.06% at 96.9 mW, against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*_3968117.png | signoff-third-routed | 3968117 | met |
+| Isolation check on the final netlist | passes on 6_final.v; the UPF check finds a clamp on `iso_n` on each of the 580 nets that leave VDDG | signoff-third-routed | 3968117 | met |
+| No control output unknown after reset (own four-state check) | passes on 6_final.v | signoff-third-routed | 3968117 | met |
+| Memory BIST passes on all eight macros | passes on RTL and on the final netlist (`+test=bist` in gatesim), and a failing macro is reported (BIST bench with a faulty macro) | signoff-third-routed | 3968117 | met |
+| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | signoff-third-routed | 3968117 | met; RTL frozen at 1dfda5e |
 
-Detailed routing of the whole block took 1 h 54 min on 12 threads and came
-down from 86,268 violations to 5,212 in seven passes, the cap that
-flow/route.mk sets so that a run reaches sign-off within a working day. What
-is left sits at the VDDG region's west edge, where the west column's read
-data enters the read registers; the west channel's rows, which held most of
-the first run's residue, are clear. The run records in `runs/` give the
-details, and `signoff/pending` lists every check that is not yet met, with
-its figure.
+Detailed routing of the whole block took 2 h 30 min on 12 threads and came
+down from 108,888 violations to 15,177 in seven passes, the cap that
+flow/route.mk sets so that a run reaches sign-off within a working day; the
+run of 98e90f9 came down to 5,212. What is left sits in the west channel's
+gap rows, crowded by the fill inputs' hold buffers, and in the region's
+band from x 60 to 90 um among the buffers that slew repair added on scaled
+wires. The run records in `runs/` give the details, and `signoff/pending`
+lists every check that is not yet met, with its figure.
 
 ## Repository
 
