@@ -51,7 +51,7 @@ Global routing has no overflow. Slew repair on wires scaled by 1.2 found
 1,238 nets over the limit and put in 2,014 buffers (133 on 98e90f9), 1,159
 of them in the region. Timing repair reached +10.6 ps of setup in its second
 round; after the last legalisation and route, the flow's estimate on scaled
-wires reads setup -41.5 ps (TNS -183 ps) and hold -5.0 ps. Our own session
+wires reads setup -41.5 ps (TNS -183 ps) and hold -5.0 ps. A separate session
 on the unscaled estimate reads -11.4 ps of setup, on two fill inputs; no
 read-data path is among the ten worst.
 
