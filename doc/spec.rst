@@ -331,9 +331,11 @@ branch gets BUFx4 delay buffers at the hub until its port registers arrive
 with the latest branch. A gate that hangs on a branch net comes below that
 net's own tree and below those delay buffers, which put the east staging
 registers about 140 ps after the target. A gate whose registers come more
-than 15 ps late is therefore moved to the trunk net that brings them closest
-to the target, found as for the macro taps below; the east staging gate then
-hangs on the west branch's tree, as the fill input register's gate does.
+than 15 ps late is therefore fed from the trunk net that brings them closest
+to the target, through a tap buffer beside that net's driver and a chain of
+repeaters, found as for the macro taps below. Hung on a tree net directly,
+the east staging gate slowed the clock edges below that net to 107 ps at TT
+(run of 3968117).
 Last, every leaf whose registers still come more than 15 ps early gets delay
 buffers in front of them. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at

@@ -304,10 +304,13 @@ dict for {branch pins} $branch_pins {
 
 # Hang each clock gate whose registers come late on an earlier net of the trunk. A gate on a branch net sits
 # below that net's own tree and below the delay that balances the branch's port registers, so the fill path's
-# east staging registers came 140 ps after the target. The new clock input is chosen as for the SRAM taps, with
-# the delay from the gate's clock pin to its registers kept and the wire to the gate refitted after each trial.
+# east staging registers came 140 ps after the target. The gate gets a tap buffer beside the chosen net's driver
+# and a chain of repeaters, as the SRAM taps do: hung on a tree net directly, 80 um away, it slowed the clock
+# edges of every register below that net to 107 ps at TT (run of 3968117). The delay from the gate's clock pin
+# to its registers is kept, and the wire is refitted after each trial.
 set tolerance $::env(VGU_SKEW_TOLERANCE)
 set trunk_nets [vgu_trunk_nets]
+set gate_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [$gate getGroup] ne "NULL"} {
     continue
@@ -318,15 +321,25 @@ foreach gate [$block getInsts] {
   }
   set clock_pin "[$gate getName]/CLK"
   set clock_iterm [$gate findITerm CLK]
-  set start_net [$clock_iterm getNet]
   set start_mean [vgu_mean_arrival $pins]
   if {$start_mean - $target < $tolerance} {
     continue
   }
   set internal [expr {$start_mean - [vgu_arrival $clock_pin]}]
-  lassign [$gate getLocation] gate_x gate_y
+  set pin_box [$clock_iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set tap [odb::dbInst_create $block $gate_tap_master "[$gate getName]_clock_tap"]
+  [$tap findITerm VDD] connect [$block findNet VDD]
+  [$tap findITerm VSS] connect [$block findNet VSS]
+  set tap_net [odb::dbNet_create $block "[$gate getName]_clock"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  $tap setPlacementStatus PLACED
+
   set per_micron 0.3
-  set tried [dict create $start_net [expr {$start_mean - $target}]]
+  set tried [dict create]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     set best ""
     set best_error 1e9
@@ -334,7 +347,7 @@ foreach gate [$block getInsts] {
       if {[dict exists $tried $net]} {
         continue
       }
-      set error [expr {abs([vgu_net_arrival $net] + $per_micron * [vgu_driver_distance $net $gate_x $gate_y] \
+      set error [expr {abs([vgu_net_arrival $net] + 25.0 + $per_micron * [vgu_driver_distance $net $pin_x $pin_y] \
         + $internal - $target)}]
       if {$error < $best_error} {
         set best $net
@@ -344,29 +357,33 @@ foreach gate [$block getInsts] {
     if {$best eq ""} {
       break
     }
-    $clock_iterm disconnect
-    $clock_iterm connect $best
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    vgu_place_beside_driver $tap $best
+    vgu_build_chain $tap $clock_iterm
     estimate_parasitics -placement
     set mean [vgu_mean_arrival $pins]
-    dict set tried $best [expr {$mean - $target}]
+    dict set tried $best [expr {abs($mean - $target)}]
     if {abs($mean - $target) < $tolerance} {
       break
     }
-    set distance [vgu_driver_distance $best $gate_x $gate_y]
+    set distance [vgu_driver_distance $best $pin_x $pin_y]
     if {$distance > 1.0} {
-      set per_micron [expr {max(0.0, ([vgu_arrival $clock_pin] - [vgu_net_arrival $best]) / $distance)}]
+      set per_micron [expr {max(0.0, ([vgu_arrival $clock_pin] - [vgu_net_arrival $best] - 25.0) / $distance)}]
     }
   }
 
   # Keep the net that came closest
-  set closest [lindex [lsort -real -stride 2 -index 1 [dict map {net late} $tried {expr {abs($late)}}]] 0]
-  if {[$clock_iterm getNet] ne $closest} {
-    $clock_iterm disconnect
-    $clock_iterm connect $closest
-    estimate_parasitics -placement
+  set closest [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+  if {[[$tap findITerm A] getNet] ne $closest} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $closest
+    vgu_place_beside_driver $tap $closest
   }
-  puts [format "cts_post: gate %s, %d registers from %.1f ps to %.1f ps against %.1f, clock from %s" \
-    [$gate getName] [llength $pins] $start_mean [vgu_mean_arrival $pins] $target [$closest getName]]
+  set repeaters [vgu_build_chain $tap $clock_iterm]
+  estimate_parasitics -placement
+  puts [format "cts_post: gate %s, %d registers from %.1f ps to %.1f ps against %.1f, tap on %s through %d repeaters" \
+    [$gate getName] [llength $pins] $start_mean [vgu_mean_arrival $pins] $target [$closest getName] $repeaters]
 }
 
 # Then bring every leaf net whose registers are early to the target, with delay buffers in front of its registers.

@@ -208,7 +208,13 @@ Diagnosis and next steps
 - The clock gate move brings the east staging registers to the target,
   hold repair at the tree completes and port skew passes, but the long stub
   on a tree net breaks the clock-pin slew limit; the moved gate needs a tap
-  buffer and repeaters of its own.
+  buffer and repeaters of its own. The next commit gives it those. Its clock
+  tree stage alone, on this run's placement (12 threads), hangs the gate's
+  tap beside the hub on ``clk_trunk_north_delay0_0_net`` with three repeaters
+  along the north strip and the east channel, brings the 519 registers to
+  391.4 ps against 395.5 ps and every port register within 25.5 ps of the
+  mean, and ends at setup +7.4 ps and hold +3.6 ps after 3,159 hold buffers.
+  Not routed.
 - Setup no longer fails on the read data: the worst read-to-merge path
   passes at SS. The 16 setup misses are fill inputs whose hold buffers
   (15 ps port margin, fill input registers spread over 57 ps) eat the 423 ps
