@@ -33,8 +33,9 @@ slows the clock edges of the fill registers to 106.8 ps at TT. Port skew
 passes, no read-data path misses setup, and the V1 enclosure markers are
 gone. The project's own checks, the UPF check among them, pass on the
 final netlist. The figures below come from the commits named in the table;
-the newest is 3968117. df1b2a2 takes the wire scale off slew repair and is
-not yet routed. The SDC sets no limit on clock-path slew, so the project's
+the newest is 3968117. Since then df1b2a2 takes the wire scale off slew
+repair and d83a3c9 feeds the moved gate through a tap buffer and repeaters
+(checked at the clock tree only); neither is routed yet. The SDC sets no limit on clock-path slew, so the project's
 clock-pin slew check does not apply.
 
 ## Targets and results
