@@ -135,12 +135,13 @@ on every layer from M2 to M5, and the router's passes took 19 to
 
 Two places stand out. The west channel's gap rows between the read-data and
 write-data pins of the upper macros (x 40 to 50 um, y 60 to 70 um and
-y 150 to 160 um) hold 20% of the residue. In the first of those tiles the
+y 150 to 160 um) hold 20% of the residue after the sixth pass and 23% after
+the last. In the first of those tiles the
 global-route database holds 528 cells of 52.6 um2 on rows about 6 um tall
 (220 cells, 23.0 um2 on 98e90f9), 220 of them hold buffers, most of them on
 fill inputs, put in at the clock tree now that hold repair there completes.
-The region's band from x 60 to 90 um holds about 40%, where slew repair on
-scaled wires added some 1,100 buffers. The top class is M2 end-of-line
+The region's band from x 60 to 90 um holds 55% after the last pass (8,293),
+where slew repair on scaled wires added some 1,100 buffers. The top class is M2 end-of-line
 keep-out (3,597 after the sixth pass), on which the longer VIA12 landing
 may also bear; that was not separated from the other changes.
 
