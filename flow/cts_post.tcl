@@ -192,6 +192,75 @@ proc vgu_delay_loads {name count iterms x y} {
   }
 }
 
+# Create a tap buffer and its output net for a clock pin of the named instance
+proc vgu_create_tap {name} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${name}_clock_tap"]
+  [$tap findITerm VDD] connect [$block findNet VDD]
+  [$tap findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  $tap setPlacementStatus PLACED
+  return $tap
+}
+
+# Hang a tap on the net that brings a measured arrival closest to a target, and run its repeaters to a clock
+# pin. The delay from a net's driver to the measured arrival is modelled as 25 ps, a part that grows with the
+# distance from the driver to the clock pin, refitted after each trial, and a fixed offset beyond the pin. The
+# measure is a command that returns the arrival. Returns the net kept and the number of repeaters.
+proc vgu_hang_tap {tap clock_iterm nets target offset tolerance attempts measure} {
+  set pin_name "[[$clock_iterm getInst] getName]/[[$clock_iterm getMTerm] getName]"
+  set pin_box [$clock_iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set per_micron 0.3
+  set tried [dict create]
+  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+    set best ""
+    set best_error 1e9
+    foreach net $nets {
+      if {[dict exists $tried $net]} {
+        continue
+      }
+      set error [expr {abs([vgu_net_arrival $net] + 25.0 + $per_micron * [vgu_driver_distance $net $pin_x $pin_y] \
+        + $offset - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    vgu_place_beside_driver $tap $best
+    vgu_build_chain $tap $clock_iterm
+    estimate_parasitics -placement
+    set reached [{*}$measure]
+    dict set tried $best [expr {abs($reached - $target)}]
+    if {abs($reached - $target) < $tolerance} {
+      break
+    }
+    set distance [vgu_driver_distance $best $pin_x $pin_y]
+    if {$distance > 1.0} {
+      set per_micron [expr {max(0.0, ([vgu_arrival $pin_name] - [vgu_net_arrival $best] - 25.0) / $distance)}]
+    }
+  }
+
+  # Keep the net that came closest
+  set closest [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+  if {[[$tap findITerm A] getNet] ne $closest} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $closest
+    vgu_place_beside_driver $tap $closest
+  }
+  set repeaters [vgu_build_chain $tap $clock_iterm]
+  estimate_parasitics -placement
+  return [list $closest $repeaters]
+}
+
 # Return the instance of a pin named as the timer names it
 proc vgu_pin_inst {pin_name} {
   return [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
@@ -307,10 +376,9 @@ dict for {branch pins} $branch_pins {
 # east staging registers came 140 ps after the target. The gate gets a tap buffer beside the chosen net's driver
 # and a chain of repeaters, as the SRAM taps do: hung on a tree net directly, 80 um away, it slowed the clock
 # edges of every register below that net to 107 ps at TT (run of 3968117). The delay from the gate's clock pin
-# to its registers is kept, and the wire is refitted after each trial.
+# to its registers is kept as the offset beyond the pin.
 set tolerance $::env(VGU_SKEW_TOLERANCE)
 set trunk_nets [vgu_trunk_nets]
-set gate_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [$gate getGroup] ne "NULL"} {
     continue
@@ -326,62 +394,9 @@ foreach gate [$block getInsts] {
     continue
   }
   set internal [expr {$start_mean - [vgu_arrival $clock_pin]}]
-  set pin_box [$clock_iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  set tap [odb::dbInst_create $block $gate_tap_master "[$gate getName]_clock_tap"]
-  [$tap findITerm VDD] connect [$block findNet VDD]
-  [$tap findITerm VSS] connect [$block findNet VSS]
-  set tap_net [odb::dbNet_create $block "[$gate getName]_clock"]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  $tap setPlacementStatus PLACED
-
-  set per_micron 0.3
-  set tried [dict create]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set best ""
-    set best_error 1e9
-    foreach net $trunk_nets {
-      if {[dict exists $tried $net]} {
-        continue
-      }
-      set error [expr {abs([vgu_net_arrival $net] + 25.0 + $per_micron * [vgu_driver_distance $net $pin_x $pin_y] \
-        + $internal - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $best
-    vgu_place_beside_driver $tap $best
-    vgu_build_chain $tap $clock_iterm
-    estimate_parasitics -placement
-    set mean [vgu_mean_arrival $pins]
-    dict set tried $best [expr {abs($mean - $target)}]
-    if {abs($mean - $target) < $tolerance} {
-      break
-    }
-    set distance [vgu_driver_distance $best $pin_x $pin_y]
-    if {$distance > 1.0} {
-      set per_micron [expr {max(0.0, ([vgu_arrival $clock_pin] - [vgu_net_arrival $best] - 25.0) / $distance)}]
-    }
-  }
-
-  # Keep the net that came closest
-  set closest [lindex [lsort -real -stride 2 -index 1 $tried] 0]
-  if {[[$tap findITerm A] getNet] ne $closest} {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $closest
-    vgu_place_beside_driver $tap $closest
-  }
-  set repeaters [vgu_build_chain $tap $clock_iterm]
-  estimate_parasitics -placement
+  set tap [vgu_create_tap [$gate getName]]
+  lassign [vgu_hang_tap $tap $clock_iterm $trunk_nets $target $internal $tolerance 4 [list vgu_mean_arrival $pins]] \
+    closest repeaters
   puts [format "cts_post: gate %s, %d registers from %.1f ps to %.1f ps against %.1f, tap on %s through %d repeaters" \
     [$gate getName] [llength $pins] $start_mean [vgu_mean_arrival $pins] $target [$closest getName] $repeaters]
 }
@@ -459,72 +474,14 @@ set candidates [vgu_trunk_nets]
 
 # Give each SRAM a tap buffer, hung on the tree net that brings its clock closest to the lead ahead of the
 # registers that drive its address and control. The tap stands beside the driver of that net and drives a chain
-# of repeaters to the SRAM itself, so that the tree's trunk sees one short stub. The delay of tap and chain is
-# modelled as 25 ps and a part that grows with the distance from the driver to the SRAM's clock pin, refitted
-# after each trial.
-set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# of repeaters to the SRAM itself, so that the tree's trunk sees one short stub.
 foreach clock_pin $::vgu_macro_clock_pins {
   set inst [$clock_pin getInst]
   lassign [vgu_address_launch $inst] launch_count launch_arrival
   set target [expr {$launch_arrival - $::env(VGU_MACRO_CLOCK_LEAD)}]
-  set tap [odb::dbInst_create $block $tap_master "[$inst getName]_clock_tap"]
-  [$tap findITerm VDD] connect [$block findNet VDD]
-  [$tap findITerm VSS] connect [$block findNet VSS]
-  set tap_net [odb::dbNet_create $block "[$inst getName]_clock"]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  $clock_pin connect $tap_net
-  $tap setPlacementStatus PLACED
   set pin_name "[$inst getName]/clk"
-
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set per_micron 0.3
-  set input_net ""
-  set tried [dict create]
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    set best ""
-    set best_error 1e9
-    foreach net $candidates {
-      set error [expr {abs([vgu_net_arrival $net] + 25.0 + $per_micron * [vgu_driver_distance $net $pin_x $pin_y] \
-        - $target)}]
-      if {$error < $best_error && ![dict exists $tried $net]} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    if {$input_net ne ""} {
-      [$tap findITerm A] disconnect
-    }
-    set input_net $best
-    [$tap findITerm A] connect $input_net
-    vgu_place_beside_driver $tap $input_net
-    vgu_build_chain $tap $clock_pin
-    estimate_parasitics -placement
-    set reached [vgu_arrival $pin_name]
-    dict set tried $input_net [expr {abs($reached - $target)}]
-    if {abs($reached - $target) < 5.0} {
-      break
-    }
-    set distance [vgu_driver_distance $input_net $pin_x $pin_y]
-    if {$distance > 1.0} {
-      set per_micron [expr {max(0.0, ($reached - [vgu_net_arrival $input_net] - 25.0) / $distance)}]
-    }
-  }
-
-  # Keep the tap that came closest
-  set closest [lindex [lsort -real -stride 2 -index 1 $tried] 0]
-  if {$closest ne $input_net} {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $closest
-    vgu_place_beside_driver $tap $closest
-  }
-  set repeaters [vgu_build_chain $tap $clock_pin]
-  estimate_parasitics -placement
+  set tap [vgu_create_tap [$inst getName]]
+  lassign [vgu_hang_tap $tap $clock_pin $candidates $target 0.0 5.0 6 [list vgu_arrival $pin_name]] closest repeaters
   puts [format "cts_post: %s taps %s through %d repeaters, clock at %.1f ps against %.1f (%d address and control registers at %.1f)" \
     [$inst getName] [$closest getName] $repeaters [vgu_arrival $pin_name] $target $launch_count $launch_arrival]
 }
