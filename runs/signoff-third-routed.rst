@@ -140,8 +140,9 @@ the last. In the first of those tiles the
 global-route database holds 528 cells of 52.6 um2 on rows about 6 um tall
 (220 cells, 23.0 um2 on 98e90f9), 220 of them hold buffers, most of them on
 fill inputs, put in at the clock tree now that hold repair there completes.
-The region's band from x 60 to 90 um holds 55% after the last pass (8,293),
-where slew repair on scaled wires added some 1,100 buffers. The top class is M2 end-of-line
+The region's band from x 60 to 90 um holds 55% after the last pass (8,293);
+784 of the 1,159 buffers that slew repair on scaled wires put into the region
+stand in that band, which is 47% of the region's width. The top class is M2 end-of-line
 keep-out (3,597 after the sixth pass), on which the longer VIA12 landing
 may also bear; that was not separated from the other changes.
 
