@@ -216,7 +216,8 @@ Diagnosis and next steps
   along the north strip and the east channel, brings the 519 registers to
   391.4 ps against 395.5 ps and every port register within 25.5 ps of the
   mean, and ends at setup +7.4 ps and hold +3.6 ps after 3,159 hold buffers.
-  Not routed.
+  132c8bd, which shares one tap search between the SRAMs and the gates, gave
+  the same taps and figures on a second run of that stage. Not routed.
 - Setup no longer fails on the read data: the worst read-to-merge path
   passes at SS. The 16 setup misses are fill inputs whose hold buffers
   (15 ps port margin, fill input registers spread over 57 ps) eat the 423 ps
