@@ -47,10 +47,11 @@ FINISH_INPUTS = flow/finish.mk flow/final_report_pre.tcl
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/place_global_post.tcl flow/place_pre_detail.tcl flow/place_post_detail.tcl flow/vddg.tcl \
                flow/scan_stitch.tcl flow/scan_common.tcl
 
-# Rewrite a stamp only when the hash of its inputs and settings changes
+# Rewrite a stamp only when the hash of its inputs and settings changes. Paths inside the checkout are written
+# relative to it, so that a build folder copied to another checkout of the same content runs nothing again.
 define content_stamp
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo "$(FLOW_DONT_USE) $(VGU_RTL_DIR)"; sha256sum $(1); } > $@.new
+	@{ echo "$(FLOW_DONT_USE) $(patsubst $(CURDIR)/%,%,$(VGU_RTL_DIR))"; sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
