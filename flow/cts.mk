@@ -34,4 +34,7 @@ export VGU_MACRO_CLOCK_STEP = 40
 # a 15 ps margin put a hold buffer on about 2,000 scan paths whose slack at FF lay between 5 and 15 ps (run
 # clock-trunk-trial). How far routed hold falls below the flow's estimate with 5 ps is not yet measured.
 export HOLD_SLACK_MARGIN = 5
+
+# Hold repair may use the platform's hold cells, which DONT_USE_CELLS bars with every *xp* cell (flow/repair.tcl)
+export VGU_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 10

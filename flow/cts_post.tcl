@@ -1,6 +1,7 @@
 # After the tree: SRAM clock taps, propagated constraints and repair
 
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
+source [file join $::env(FLOW_SETTINGS) repair.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -504,7 +505,7 @@ write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
 
 # Repair setup and hold at both corners
-repair_timing_helper
+vgu_repair_timing
 
 # Keep repair and clock buffers of the region in its fence, then legalise
 vddg_pull_in_buffers "cts"

@@ -1,6 +1,7 @@
 # After detailed routing: ECO repair on extracted parasitics
 
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
+source [file join $::env(FLOW_SETTINGS) repair.tcl]
 set block [ord::get_db_block]
 
 # Extract the routed wires and give them to the timer at each corner: extraction alone annotates nothing, and one
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
 
 # Repair, keep the region's new buffers in its fence, and legalise
 global_route -start_incremental
-repair_timing_helper
+vgu_repair_timing
 vddg_pull_in_buffers "route_eco"
 detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
 vddg_connect_supply "route_eco"

@@ -1,6 +1,7 @@
 # After global routing: repair on routed parasitics, with the region's new buffers kept in its fence
 
 source [file join $::env(FLOW_SETTINGS) vddg.tcl]
+source [file join $::env(FLOW_SETTINGS) repair.tcl]
 
 # Repair slew, capacitance and fanout, then legalise the new buffers
 estimate_parasitics -global_routing
@@ -29,7 +30,7 @@ for {set round 1} {$round <= 2} {incr round} {
       break
     }
   }
-  repair_timing_helper
+  vgu_repair_timing
   vddg_pull_in_buffers "global_route"
   detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) \

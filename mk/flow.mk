@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/floorplan.mk flow/core_s
                    flow/pins.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/vddg.tcl flow/pdn.tcl flow/pdn_post.tcl flow/checks.tcl flow/macros_post.tcl \
                    flow/fastroute.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trunk.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trunk.tcl flow/repair.tcl
 GRT_INPUTS = flow/route.mk flow/route_global_post.tcl flow/routed_rc.tcl flow/route_eco.tcl
 FINISH_INPUTS = flow/finish.mk flow/final_report_pre.tcl
 PLACE_INPUTS = flow/config.mk flow/place.mk flow/place_global_post.tcl flow/place_pre_detail.tcl flow/place_post_detail.tcl flow/vddg.tcl \
