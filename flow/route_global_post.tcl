@@ -20,6 +20,7 @@ source [file join $::env(FLOW_SETTINGS) routed_rc.tcl]
 # dense cells, so legalisation moves some 20,000 cells, and the incremental router then spent over half an hour in
 # maze routing on one thread without ending (runs/global-route-incremental.rst); a full route takes about a minute.
 # A second round repairs what the legalisation cost, if anything.
+vgu_scaled_rc
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   if {$round > 1} {
@@ -36,6 +37,18 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
 }
+
+# Repair slew and capacitance once more on the plain estimate. Legalising the timing rounds' buffers moves cells
+# that the first slew repair had already served: at the end of this step on 1f3b366, a session of its own at the
+# slow corner read 1,220 pins over the repair's 240 ps on the global route's estimate and 66 over the 320 ps limit,
+# and sign-off of 3968117 counted 291 pins over 320 ps at SS.
+vgu_plain_rc
+estimate_parasitics -global_routing
+repair_design_helper
+vddg_pull_in_buffers "global_route"
+detailed_placement {*}$::env(VGU_DETAIL_PLACEMENT_ARGS)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+vgu_scaled_rc
 
 # Check the region's supply and the legal placement
 vddg_connect_supply "global_route"
