@@ -252,6 +252,15 @@ did not reach the stage that gives the figure.
      - 28 (0.72), 10 (0.65), 2 iterations
      - \-
      - \-
+   * - hold-cells-trial
+     - 634e9ed; 3bf689c with the hold cells and a last slew repair
+     - global route
+     - -12.9 ps; -14.4 ps (wires scaled by 1.2)
+     - -12.9 ps; -14.4 ps
+     - -7.3 ps; -4.4 ps
+     - 0; 0
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
