@@ -634,9 +634,18 @@ more on the crossbar's nets. Between the two, the
 worst read-data path lost 114 ps, 31 ps of it on one select net of 27 loads.
 With the scale applied to slew repair as well, repair after global routing
 added about 1,100 buffers more to the region (run of 3968117).
+Slew and capacitance are repaired once more at the end of the global
+routing step, on the plain estimate, since legalising the timing repair's
+buffers moves cells that the first repair had served.
 Setup is repaired with 10 ps to spare and hold with 5 ps inside the block.
 The flow's constraints give every port 15 ps of hold margin on top, because
 with none ``scan_in`` missed hold at the fast corner by 12.9 ps after routing.
+Hold repair may use the kit's hold cells (HB1xp67 to HB4xp67), which the
+platform's list of cells not to use bars with every ``*xp*`` cell, and only
+hold repair: an HB4xp67 gives about 30 ps at FF for 1.4 times the area of a
+BUFx2, and the clock tree stage of 3bf689c needed 1,045 hold cells where it
+had put in 3,159 BUFx2 before, most of them on the fill and request inputs
+in the west channel (runs/hold-cells-trial.rst).
 
 Ports
 -----
