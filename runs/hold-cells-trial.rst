@@ -130,4 +130,14 @@ Diagnosis
   registers where the channel has room, and the channel rows facing the
   macro pin groups hold no cells.
 
+A further trial derated M2, M3 and M4 more for the global route only (0.50,
+0.40 and 0.25 instead of 0.25, 0.25 and 0.20, by a hook before the
+global routing step of 3bf689c, since the flow's own adjustments are stored
+at the floorplan). The first global route moved demand from M2 and M3 (221k
+and 358k instead of 281k and 404k) to M4 to M7 without overflow, but the
+wire grew by 8.6% to 1,257,406 um, slew repair found 906 violations and put
+in 1,748 buffers (465 and 700), and timing repair then faced setup -222 ps
+on 710 endpoints and 1,972 hold misses. It was stopped there and is not
+taken.
+
 The change goes to detailed routing as the fourth routed run.
