@@ -279,13 +279,26 @@ proc buffered_source {net} {
   return $net
 }
 
-# Tell whether an instance is a clamp: a two-input AND whose B input comes from iso_n
-proc is_clamp {inst} {
+# Return the input of a clamp that iso_n drives, or nothing for a cell that is no clamp. A clamp is a two-input AND
+# with one input from iso_n. The clamps are written with iso_n on B, but timing repair may swap the inputs of an
+# AND2 (it did on scan_out_clamp_8 of 3bf689c).
+proc clamp_enable_pin {inst} {
   if {![string match AND2* [[$inst getMaster] getName]]} {
-    return 0
+    return ""
   }
-  set enable [[$inst findITerm B] getNet]
-  return [expr {$enable ne "NULL" && [buffered_source $enable] eq $::iso_net}]
+  set found ""
+  foreach pin {A B} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [buffered_source $net] eq $::iso_net} {
+      lappend found $pin
+    }
+  }
+  return [expr {[llength $found] == 1 ? $found : ""}]
+}
+
+# Tell whether an instance is a clamp
+proc is_clamp {inst} {
+  return [expr {[clamp_enable_pin $inst] ne ""}]
 }
 
 # Return the clamp that drives a net through the buffers in front of it, or nothing
@@ -322,7 +335,8 @@ for {set port 0} {$port < $scan_inputs} {incr port} {
           set end_driver $inst
         } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend nets [[$inst findITerm Y] getNet]
-        } elseif {[is_clamp $inst] && [[$iterm getMTerm] getName] eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        } elseif {[is_clamp $inst] && [[$iterm getMTerm] getName] ne [clamp_enable_pin $inst]
+                  && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend nets [[$inst findITerm Y] getNet]
         }
       }
