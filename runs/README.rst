@@ -261,6 +261,15 @@ did not reach the stage that gives the figure.
      - 0; 0
      - \-
      - \-
+   * - signoff-fourth-routed
+     - 3bf689c, resumed from the placement of 3968117
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - -19.2 ps (sign-off, func SS)
+     - -0.069 ns
+     - -11.5 ps (func SS), -7.2 ps (func FF)
+     - 0
+     - 10,828 after pass 7 (router); 66,775 (sign-off rules); 16,406 drc markers
+     - 47.0% final
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
