@@ -219,8 +219,10 @@ whether each one passed.
        west column's read registers stand in a band of about 7.5 um. With
        the region at 0.72 that band is no longer full on every layer, but
        the route of 3968117 left about 2.5 times the residue, in the west
-       channel's gap rows among hold buffers and in the region among slew
-       repair buffers. The finding stays open until detailed routing ends
-       clean.
+       channel's gap rows among hold buffers and in the region's band from
+       x 60 to 90 um. With the kit's hold cells the route of 3bf689c left
+       10,828, the west channel clear and 71% in that band, whose residue
+       did not change when slew repair put a third as many buffers there.
+       The finding stays open until detailed routing ends clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

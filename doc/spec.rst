@@ -333,11 +333,15 @@ net's own tree and below those delay buffers, which put the east staging
 registers about 140 ps after the target. A gate whose registers come more
 than 15 ps late is therefore fed from the trunk net that brings them closest
 to the target, through a tap buffer beside that net's driver and a chain of
-repeaters, found as for the macro taps below. Hung on a tree net directly,
-the east staging gate slowed the clock edges below that net to 107 ps at TT
-(run of 3968117).
-Last, every leaf whose registers still come more than 15 ps early gets delay
-buffers in front of them. On the placement of the
+repeaters, found as for the macro taps below.
+Last, every leaf whose registers still come more than 15 ps early gets a
+chain of delay buffers in front of them, at the middle of the leaf, whose
+last buffer is a BUFx8 that drives the leaf as the tree builder's leaf
+buffers do. Standing at the leaf's first register and ending in a BUFx4,
+such chains left 376 clock pins slower than 60 ps at TT after routing
+(99.8 ps at worst, run of 3bf689c); the same pins on 3968117 (391, 106.8 ps)
+had been put down to a gate hung on a tree net, which that run's record
+supposed wrongly. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the

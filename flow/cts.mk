@@ -14,6 +14,8 @@ export VGU_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 
 # Registers may stand this many ps ahead of the target before their leaf gets delay buffers
 export VGU_SKEW_TOLERANCE = 15
+# The last delay buffer in front of a leaf's registers is a leaf driver, as the tree builder's leaves have
+export VGU_LEAF_DRIVER = BUFx8_ASAP7_75t_L
 
 # Leaf trees under each branch point and clock gate. The branches are balanced after the tree, on their port
 # registers, against the latest branch. Leaf clusters span at most 30 um: with the builder's 50 um, a leaf of nine

@@ -171,12 +171,16 @@ proc vgu_port_register_pins {direction ports} {
   return $pins
 }
 
-# Put a chain of delay buffers in front of some loads of one clock net, at a point
-proc vgu_delay_loads {name count iterms x y} {
+# Put a chain of delay buffers in front of some loads of one clock net, at a point. The last buffer of the chain may
+# be of another master, one that can drive the loads.
+proc vgu_delay_loads {name count iterms x y {last_master ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(VGU_TRUNK_DELAY_BUFFER)]
   set net [[lindex $iterms 0] getNet]
   for {set k 0} {$k < $count} {incr k} {
+    if {$k == $count - 1 && $last_master ne ""} {
+      set master [[ord::get_db] findMaster $last_master]
+    }
     set delay [odb::dbInst_create $block $master ${name}_$k]
     [$delay findITerm VDD] connect [$block findNet VDD]
     [$delay findITerm VSS] connect [$block findNet VSS]
@@ -426,8 +430,19 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
       continue
     }
     incr early
-    lassign [[[lindex $iterms 0] getInst] getLocation] x y
-    vgu_delay_loads clk_leaf_delay_${attempt}_[incr leaf_groups] $count $iterms $x $y
+    # The chain stands at the middle of the leaf's registers and ends in a leaf driver. Put at the first register
+    # with a BUFx4 last, one chain on 3bf689c drove 30 west staging registers over 47 um from one end, and
+    # sign-off read 376 clock pins over 60 ps at TT (99.8 ps at u_fill_port/west_data[260]).
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    vgu_delay_loads clk_leaf_delay_${attempt}_[incr leaf_groups] $count $iterms $x $y $::env(VGU_LEAF_DRIVER)
     incr buffers $count
   }
   puts "cts_post: $early of [dict size $leaves] leaf nets early, $buffers delay buffers"
