@@ -338,10 +338,11 @@ Last, every leaf whose registers still come more than 15 ps early gets a
 chain of delay buffers in front of them, at the middle of the leaf, whose
 last buffer is a BUFx8 that drives the leaf as the tree builder's leaf
 buffers do. Standing at the leaf's first register and ending in a BUFx4,
-such chains left 376 clock pins slower than 60 ps at TT after routing
-(99.8 ps at worst, run of 3bf689c); the same pins on 3968117 (391, 106.8 ps)
-had been put down to a gate hung on a tree net, which that run's record
-supposed wrongly. On the placement of the
+such chains left 301 clock pins slower than 60 ps at TT after routing
+(99.8 ps at worst, run of 3bf689c). Another 75 slow pins there hang on the
+tree builder's own leaves under the fill path's gates, which span up to
+123 um although the clusters are capped at 30 um; those are not yet
+mended. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the

@@ -432,7 +432,7 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
     incr early
     # The chain stands at the middle of the leaf's registers and ends in a leaf driver. Put at the first register
     # with a BUFx4 last, one chain on 3bf689c drove 30 west staging registers over 47 um from one end, and
-    # sign-off read 376 clock pins over 60 ps at TT (99.8 ps at u_fill_port/west_data[260]).
+    # sign-off read 301 clock pins over 60 ps at TT behind such chains (99.8 ps at u_fill_port/west_data[260]).
     set x 0
     set y 0
     foreach iterm $iterms {

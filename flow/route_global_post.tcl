@@ -39,9 +39,8 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Repair slew and capacitance once more on the plain estimate. Legalising the timing rounds' buffers moves cells
-# that the first slew repair had already served: at the end of this step on 1f3b366, a session of its own at the
-# slow corner read 1,220 pins over the repair's 240 ps on the global route's estimate and 66 over the 320 ps limit,
-# and sign-off of 3968117 counted 291 pins over 320 ps at SS.
+# that the first slew repair had already served: this repair found 109 nets over its 240 ps target on 3bf689c and
+# put in 163 buffers. Sign-off of 3968117 had counted 291 pins over the 320 ps limit at SS.
 vgu_plain_rc
 estimate_parasitics -global_routing
 repair_design_helper

@@ -45,8 +45,10 @@ at FF for 1.4 times the area of a BUFx2::
    worst slack min -5.34
 
 Two fill inputs missed setup by up to 37.8 ps after that stage, where an
-HB4xp67 beside the pin drove 11.9 fF to the input buffer (240 ps at SS);
-repair after global routing resized them.
+HB4xp67 beside the pin drove 11.9 fF to the input buffer (240 ps at SS).
+The global routing step ended at -14.4 ps on one endpoint, and sign-off of
+the fourth routed run finds no fill input missing setup; how repair mended
+these two was not read.
 
 The last slew repair
 --------------------
@@ -57,8 +59,9 @@ of the step on 634e9ed a session of its own at the slow corner read 1,220
 pins over the repair's 240 ps and 66 over the 320 ps limit on the global
 route's estimate (without a fresh global route in that session; with one,
 the count over 320 ps falls to 11 on 3bf689c). 3bf689c repairs slew and
-capacitance once more at the end of the step, on the plain estimate:
-163 buffers on 109 nets.
+capacitance once more at the end of the step, on the plain estimate; the
+flow's own count there is the one to go by: 109 nets over the repair's
+240 ps target, 163 buffers.
 
 Figures
 -------

@@ -189,7 +189,10 @@ inputs of ``scan_out_clamp_8``, so that ``iso_n`` reaches its A input, and
 the chain trace took a clamp's data on A only. The chain does reach its
 port through the clamp; a3ec136 makes the trace accept ``iso_n`` on either
 input, and ``make check-final`` on this run's final database then passes
-(0 failures, utilization 47.0%, SLVT 283 of 60,099 cells, 0.5%). The IR
+(0 failures, utilization 47.0%, SLVT 283 of 60,099 cells, 0.5%). On a
+copy of that database with both inputs of ``scan_out_clamp_8`` on the
+``iso_n`` side, the new trace fails chain 8 (``does not reach
+scan_out[8]``, 1 failure), as it must. The IR
 maps are ``runs/pictures/vgu_ir_*_3bf689c.png`` and the layout
 ``runs/pictures/vgu_final_3bf689c.png``.
 
@@ -200,21 +203,28 @@ Diagnosis
   to 90 um holds 71% of the residue. Its cause is not the slew buffers; the
   density target and the via landing are the two changes left to separate,
   each of which needs a detailed route to judge.
-- Clock-pin slew: the 376 pins are leaves to which the clock tree step
-  added delay buffers. The chain stands at the leaf's first register, and
-  its last buffer, a BUFx4, drives the whole leaf: ``clk_leaf_delay_0_11_0``
-  at (40.2, 124.5) um drives 30 west staging registers from y 79.7 to
-  126.9 um. The moved gate was not the cause, as the third run's record
-  supposed.
+- Clock-pin slew: of the 376 pins, 301 (on 14 leaves) sit behind the delay
+  chains that the clock tree step put in front of early leaves. Each chain
+  stands at the leaf's first register, and its last buffer, a BUFx4, drives
+  the whole leaf: ``clk_leaf_delay_0_11_0`` at (40.2, 124.5) um drives 30
+  west staging registers from y 79.7 to 126.9 um. The other 75 hang on 7 of
+  the tree builder's own leaves under the fill path's clock gates, which
+  span 59 to 123 um in y although the clusters are capped at 30 um
+  (``clknet_leaf_1_u_fill_port/_1577_``: 30 registers from y 153 to 254
+  um). On 3968117 the split was 274 and 117 of its 391 pins, so the moved
+  gate, which that run's record blamed, was not shown to be the cause.
+  (Read from sign-off's per-register slews at TT and each register's clock
+  driver in the final database.)
 - Electrical: the crossbar select nets read far slower routed than at
   global route. ``u_gated/u_xbar/net9630`` (a BUFx5, 21 loads in two
   slices) read 28.4 fF of wire and 141 ps at the loads on a fresh global
   route of the stage's database, and 514.7 ps in sign-off. The count rose
-  from 291 to 1,298 pins with the wire scale off slew repair, and it sits
-  in the region's unrouted band.
-- Hold: the scan input miss at SS and FF (``scan_in[2]``) is on a path the
-  flow's repair saw met; the flow's routed extraction read -40.7 ps of hold
-  before the skipped ECO.
+  from 291 to 1,298 pins between the two runs, whose slew repair differs
+  in the wire scale and in the last repair; which of the two bears on it
+  was not separated. The worst pins sit in the region's unrouted band.
+- Hold: the scan input miss at SS and FF (``scan_in[2]``) was not traced
+  in the flow's own timing; the flow's routed extraction read -40.7 ps of
+  hold before the skipped ECO, on an endpoint that was not read.
 - Setup: the read-data path to the merge misses by 19.2 ps again; the
   fill inputs no longer miss.
 

@@ -29,8 +29,9 @@ LVS, slack, clock slew and cell slew do not: detailed routing was capped at
 seven passes and left 10,828 violations, 71% of them in the region between
 x 60 and 90 um; setup misses by 19.2 ps at the slow corner on 8 read-data
 to merge paths and hold by 11.5 ps on a scan input; 376 clock pins have
-edges slower than 60 ps at TT behind leaf delay buffers that stand at one
-end of their leaf; and 1,298 pins exceed the 320 ps slew limit at SS, most
+edges slower than 60 ps at TT, 301 of them behind leaf delay buffers that
+stand at one end of their leaf and 75 on tree builder leaves up to 123 um
+long; and 1,298 pins exceed the 320 ps slew limit at SS, most
 on crossbar selects in the unrouted band. The kit's hold cells, now used by
 hold repair, took two thirds of the hold buffers out and cleared the west
 channel's gap rows, and no fill input misses. The project's own checks pass
@@ -39,7 +40,7 @@ the floorplan check after a3ec136 (the run's trace failed on a clamp whose
 inputs repair had swapped). The figures below come from the commits named
 in the table; the newest is 3bf689c. Since then the leaf delay buffers
 stand at the middle of their leaf and end in a BUFx8 (checked at the clock
-tree only, not routed). The SDC sets no limit on clock-path slew, so the
+tree only, not routed); the long builder leaves are not yet mended. The SDC sets no limit on clock-path slew, so the
 project's clock-pin slew check does not apply.
 
 ## Targets and results
