@@ -49,9 +49,12 @@ puts [format "fence: vddg (%.3f %.3f) to (%.3f %.3f) holds %d instances of u_gat
   $region_lx $region_ly $region_ux $region_uy $members]
 
 # Keep cells out of the channel rows in front of each macro's read-data and write-data pins, whose wires take
-# every M4 track there, so that no supply via stack can land on those rows. The rows there are cut. They get no
-# placement blockage, because the global placer counts every blockage as fixed area of the VDDG region too and
-# would place the region at about 0.80 instead of PLACE_DENSITY.
+# every M4 track there, so that no supply via stack can land on those rows. The rows there are cut, and each span
+# also gets a placement blockage. The global placer counts the blockages as fixed area of the VDDG region too,
+# which raises the region's target density above PLACE_DENSITY to its utilization, so that the placer adds almost
+# no filler cells there and spreads the crossbar over the region's full height. At 0.72, about 2,400 um2 of fillers
+# took the region's top and bottom 25 um and packed the crossbar between them at 0.60 to 0.70, where the router
+# left 7,700 of its 10,828 violations (runs/signoff-fourth-routed.rst).
 set margin $row_height
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -75,10 +78,11 @@ foreach inst [$block getInsts] {
     }
     set ly [expr {floor(([um [$box yMin]] + $low - $margin) / $row_height) * $row_height}]
     set uy [expr {ceil(([um [$box yMin]] + $high + $margin) / $row_height) * $row_height}]
+    odb::dbBlockage_create $block [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
     lappend keepouts [list $lx $ly $ux $uy]
   }
 }
-puts "keepouts: [llength $keepouts] channel spans in front of the SRAM data pins"
+puts "keepouts: [llength $keepouts] channel blockages in front of the SRAM data pins"
 
 # Cut the rows under the keep-outs, so that they carry no rails and no via stacks. Cut them also a few sites
 # outside the region's sides, so that the region's VDDG rails and the channels' VDD rails do not touch, and take
