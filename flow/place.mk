@@ -3,7 +3,7 @@
 # Target density of global placement, which the VDDG region now gets too (no blockage counts against its free
 # area). At 0.72 the two-iteration route estimate needs 10% less wire than with the region packed at 0.81, and the
 # read registers no longer fill the region's west edge (runs/placement-density-trial.rst).
-export PLACE_DENSITY = 0.72
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/place_global_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/place_pre_detail.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/place_post_detail.tcl
