@@ -10,8 +10,8 @@ export VGU_ROUTED_RC_SCALE = 1.2
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_eco.tcl
 export VGU_RCX_RULES = $(RCX_RULES)
 
-# The router's passes on this block take about 20 minutes each at 12 threads, and violations fell by about 15% a
-# pass after the third (run fd4c804: 109,606 to 19,443 in seven passes). The passes are capped so that a run
-# reaches GDS and sign-off within a working day; what is left shows in 5_route_drc.rpt and in sign-off's drc
-# The router counts passes from 0, so 6 gives seven passes
-export DETAILED_ROUTE_END_ITERATION ?= 6
+# The router's passes on this block took 8 to 20 minutes each at 12 threads, and on the placement of 98e90f9 the
+# count still fell by 20% in the seventh pass (6,462 to 5,212). The cap is a guard that brings a run to GDS
+# and sign-off within a working day; what is left shows in 5_route_drc.rpt and in sign-off's drc. The router
+# counts passes from 0, so 14 gives fifteen passes.
+export DETAILED_ROUTE_END_ITERATION ?= 14
