@@ -51,10 +51,11 @@ puts [format "fence: vddg (%.3f %.3f) to (%.3f %.3f) holds %d instances of u_gat
 # Keep cells out of the channel rows in front of each macro's read-data and write-data pins, whose wires take
 # every M4 track there, so that no supply via stack can land on those rows. The rows there are cut, and each span
 # also gets a placement blockage. The global placer counts the blockages as fixed area of the VDDG region too,
-# which raises the region's target density above PLACE_DENSITY to its utilization, so that the placer adds almost
-# no filler cells there and spreads the crossbar over the region's full height. At 0.72, about 2,400 um2 of fillers
-# took the region's top and bottom 25 um and packed the crossbar between them at 0.60 to 0.70, where the router
-# left 7,700 of its 10,828 violations (runs/signoff-fourth-routed.rst).
+# which raises the region's target density from PLACE_DENSITY to its utilization (0.81 as the placer counts it).
+# The placer then puts no filler cells in the region and spreads the crossbar over its full height at 0.40 to
+# 0.55. At 0.72 it put 2,364 um2 of fillers there, left the region's top and bottom 20 um nearly empty and packed
+# the crossbar between them at 0.55 to 0.70, and the router left 7,746 of its 10,828 violations in the region
+# between x 60 and 90 um (runs/signoff-fourth-routed.rst).
 set margin $row_height
 set keepouts {}
 foreach inst [$block getInsts] {

@@ -1,8 +1,8 @@
 # Placement settings
 
-# Target density of global placement, which the VDDG region now gets too (no blockage counts against its free
-# area). At 0.72 the two-iteration route estimate needs 10% less wire than with the region packed at 0.81, and the
-# read registers no longer fill the region's west edge (runs/placement-density-trial.rst).
+# Target density of global placement outside the VDDG region. The region takes its own utilization as its target
+# (flow/macros_post.tcl). At 0.72 outside it, the two-iteration route estimate has 224 of the region's 532 tiles
+# over 0.85 on some layer, against 179 at 0.55.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/place_global_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/place_pre_detail.tcl
