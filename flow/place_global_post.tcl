@@ -36,3 +36,61 @@ foreach side {west east} {
   puts [format "place: %d %s staging registers, channel %.3f to %.3f um" $count $side $channel_lx $channel_ux]
 }
 puts "place: $moved staging registers moved into their channel"
+
+# Move each fill input register to the west channel's edge at the height of its port. The fill pins face the
+# lower part of the west column, and the placer pulled a third of these registers to the north strip, towards
+# the east staging registers; there they stood up to 100 um from their pins, and the clock tree stage read
+# -134.4 ps of setup on fill_data[362] through a hold buffer that drove the whole wire (placement of c9fa98a).
+set fill_lx [expr {$west_column_ux + 2 * $row_height}]
+set fill_ux [expr {$west_column_ux + $channel_width / 2}]
+set fill_moved 0
+set fill_count 0
+foreach bterm [$block getBTerms] {
+  if {![string match fill_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Follow the port's buffers to the registers that it feeds
+  set nets [list [$bterm getNet]]
+  set registers {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DF* $master]} {
+          lappend registers $inst
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+
+  foreach inst $registers {
+    set name [$inst getName]
+    if {![string match u_fill_port/* $name] || [string match u_fill_port/west_* $name]
+        || [string match u_fill_port/east_* $name]} {
+      continue
+    }
+    incr fill_count
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    if {$x >= $fill_lx && $x <= $fill_ux && abs([$box yMin] - $pin_y) < [dbu 10]} {
+      continue
+    }
+    $inst setLocation [dbu $fill_lx] [expr {min($pin_y, [dbu $column_top] - [$box getDY])}]
+    incr fill_moved
+  }
+}
+if {$fill_count == 0} {
+  utl::error FLW 961 "place: no fill input register of u_fill_port found behind the fill ports"
+}
+puts "place: $fill_moved of $fill_count fill input registers moved beside their pins"
