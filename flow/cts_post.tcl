@@ -5,6 +5,119 @@ source [file join $::env(FLOW_SETTINGS) repair.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Split a list of register clock pins into groups of the given sizes by recursive bisection along the longer side
+proc vgu_bisect_pins {iterms sizes} {
+  if {[llength $sizes] == 1} {
+    return [list $iterms]
+  }
+  set half [expr {[llength $sizes] / 2}]
+  set first_sizes [lrange $sizes 0 [expr {$half - 1}]]
+  set first_count [tcl::mathop::+ {*}$first_sizes]
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  return [concat [vgu_bisect_pins [lrange $sorted 0 [expr {$first_count - 1}]] $first_sizes] \
+            [vgu_bisect_pins [lrange $sorted $first_count end] [lrange $sizes $half end]]]
+}
+
+# Return the input pins on a leaf buffer's output net
+proc vgu_leaf_pins {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Regroup the leaves under each tree net by position. The tree builder's leaves of 30 registers took registers
+# from far ends of a channel, up to 120 um apart although its clusters are capped at 30 um, and their clock edges
+# reached 125 ps at SS on the placement estimate (placement of f58cc1b). The registers of all leaves on one net are
+# split again by recursive bisection into groups of the same sizes, each leaf buffer takes the group nearest to
+# it and moves to the group's middle. Every leaf of one net stands at the same depth, so no latency changes but
+# that of the leaf's own wire. Leaves that drive anything but registers are left as they are.
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input_net eq "NULL"} {
+    continue
+  }
+  set registers_only 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    dict lappend leaf_nets [$input_net getName] $inst
+  }
+}
+set regrouped 0
+set moved_pins 0
+dict for {net_name leaves} $leaf_nets {
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  set iterms {}
+  set sizes {}
+  set leaf_size [dict create]
+  foreach leaf $leaves {
+    set leaf_iterms [vgu_leaf_pins $leaf]
+    lappend sizes [llength $leaf_iterms]
+    dict set leaf_size $leaf [llength $leaf_iterms]
+    lappend iterms {*}$leaf_iterms
+  }
+  set free $leaves
+  foreach group [vgu_bisect_pins $iterms $sizes] {
+    set group_x 0.0
+    set group_y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set group_x [expr {$group_x + $x / double([llength $group])}]
+      set group_y [expr {$group_y + $y / double([llength $group])}]
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf $free {
+      if {[dict get $leaf_size $leaf] != [llength $group]} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 940 "cts_post: no leaf of $net_name left for a group of [llength $group] registers"
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+    set output [[$best findITerm Y] getNet]
+    foreach iterm $group {
+      if {[$iterm getNet] ne $output} {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved_pins
+      }
+    }
+    $best setLocation [expr {round($group_x)}] [expr {round($group_y)}]
+  }
+  incr regrouped
+}
+puts "cts_post: leaves of $regrouped tree nets regrouped by position, $moved_pins clock pins moved to another leaf"
+
 # Read the constraints again with the tree's latencies
 set ::clock_tree_built 1
 read_sdc $::env(VGU_FLOW_SDC)
