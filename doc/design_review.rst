@@ -203,9 +203,9 @@ whether each one passed.
      - Serious
      - The crossbar is built as one partial select per macro beside that
        macro's read data, joined by an OR for each slot bit, the region is
-       placed at a target density of 0.72 (0.81 up to 98e90f9, through
-       channel blockages that the placer counted as the region's area), and
-       routing is derated by layer.
+       spread over its full height at its own utilization (channel blockages
+       that the placer counts as the region's area; 0.72 from 3968117 to
+       3bf689c), and routing is derated by layer.
        The estimate is now clean, and the flow's global route of the whole
        block has no overflow. The first detailed route came down from
        109,606 violations to 19,443 in seven passes and was then
@@ -223,6 +223,10 @@ whether each one passed.
        x 60 to 90 um. With the kit's hold cells the route of 3bf689c left
        10,828, the west channel clear and 71% in that band, whose residue
        did not change when slew repair put a third as many buffers there.
+       With the region spread over its full height again and the same VIA12
+       landing, the route of c9fa98a left 3,787 after seven passes and 1,059
+       after fifteen, 61% of them where the west column's read data enters
+       the read registers (x 60 to 70 um, y 50 to 70 um).
        The finding stays open until detailed routing ends clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

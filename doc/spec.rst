@@ -318,7 +318,12 @@ branch points:
 A clock gate joins the branch of the centre of its registers, wherever the
 placer put the gate itself. The tree builder then grows a leaf tree under
 each branch net and under the output of each clock gate, and nothing above
-them, with leaf clusters at most 30 um across. Every clock gate uses
+them, with leaf clusters at most 30 um across. The builder keeps to 30
+registers a leaf but not to the diameter, and its leaves under the fill
+path's gates took registers up to 146 um apart. The leaves below each tree
+net are therefore split again by position: the registers of all of them are
+divided by recursive bisection into groups of the same sizes, and each leaf
+buffer takes the nearest group and moves to its middle. Every clock gate uses
 ICGx4, because the ICGx1 that synthesis picks takes about 90 ps at the slow
 corner behind a 115 ps slew.
 
@@ -339,10 +344,11 @@ chain of delay buffers in front of them, at the middle of the leaf, whose
 last buffer is a BUFx8 that drives the leaf as the tree builder's leaf
 buffers do. Standing at the leaf's first register and ending in a BUFx4,
 such chains left 301 clock pins slower than 60 ps at TT after routing
-(99.8 ps at worst, run of 3bf689c). Another 75 slow pins there hang on the
-tree builder's own leaves under the fill path's gates, which span up to
-123 um although the clusters are capped at 30 um; those are not yet
-mended. On the placement of the
+(99.8 ps at worst, run of 3bf689c), and another 75 hung on the builder's long
+leaves. With both mended, 49 clock pins are slower than 60 ps at the slow
+corner on the placement estimate and none slower than 80 ps, against 503 and
+155 without the regrouping (trial fill-registers-trial); this is not yet
+routed. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the
@@ -1074,16 +1080,24 @@ did not fit beside its macros at 12 um, and the region is 63.4 um wide.
 The sustained run gives 16 elements per cycle for distinct-bank gathers and a
 latency of 8 cycles.
 
-The region is placed at the global placer's target density of 0.72. Packed
-at about 0.81, as placement blockages in the channels made it, the region put
-the west read registers in a band at its west edge where every layer from M2
-to M6 was nearly full (record placement-density-trial). The first run routed
-at 0.72, on 3968117, left 15,177 routing violations against 5,212 on
-98e90f9, in the west channel's gap rows and across the region, with other
-changes in the same run (record signoff-third-routed). After routing, that
-run misses setup by 32.2 ps at the slow corner on 16 fill inputs and hold by
-1.0 ps at the fast corner, in func and func_off, and hold in shift too. The
-sustained run's fill-free window draws 96.9 mW, and the static drop is 1.85%
-on VDD, 1.07% on VDDG and 2.06% on VSS. The final database holds 59,197
-placed cells at 48.0% utilization. Each figure comes from the run record of
-the same name in the runs folder.
+The region is placed at its own utilization. Placement blockages on the
+channel spans, outside the region, count against its free area, so the
+global placer raises the region's target density from ``PLACE_DENSITY``
+(0.55) to 0.81 and puts no filler cells there, and the crossbar spreads over
+the region's full height at 0.40 to 0.55 of the row area. Without the
+blockages, at 0.72, the placer put 2,364 um2 of fillers in the region, left
+its top and bottom 20 um nearly empty and packed the crossbar between them at
+0.55 to 0.70. Detailed routing then left 10,828 violations after seven passes
+on 3bf689c, 71% of them in the region between x 60 and 90 um, and 1,059 after
+fifteen passes on c9fa98a with the region spread, with the same VIA12
+landing; after seven passes the counts were 10,828 and 3,787. The residue of
+c9fa98a lies where the west column's read data enters the read registers
+(61% in two tiles at x 60 to 70 um, y 50 to 70 um).
+
+After routing, c9fa98a misses setup by 30.6 ps at the slow corner on 21
+read-data paths into the merge register and hold by 12.2 ps at the fast
+corner on 36 endpoints. The sustained run's fill-free window draws 97.0 mW,
+and the static drop is 1.85% on VDD, 1.13% on VDDG and 1.97% on VSS. The
+final database holds 55,274 placed cells at 46.9% utilization. These figures
+come from the run records signoff-fourth-routed and signoff-fifth-routed in
+the runs folder.

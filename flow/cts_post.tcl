@@ -38,8 +38,8 @@ proc vgu_leaf_pins {leaf} {
 }
 
 # Regroup the leaves under each tree net by position. The tree builder's leaves of 30 registers took registers
-# from far ends of a channel, up to 120 um apart although its clusters are capped at 30 um, and their clock edges
-# reached 125 ps at SS on the placement estimate (placement of f58cc1b). The registers of all leaves on one net are
+# from far ends of a channel, up to 146 um apart although its clusters are capped at 30 um, and their clock edges
+# reached 124 ps at SS on the placement estimate (tree of f58cc1b). The registers of all leaves on one net are
 # split again by recursive bisection into groups of the same sizes, each leaf buffer takes the group nearest to
 # it and moves to the group's middle. Every leaf of one net stands at the same depth, so no latency changes but
 # that of the leaf's own wire. Leaves that drive anything but registers are left as they are.

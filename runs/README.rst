@@ -270,6 +270,24 @@ did not reach the stage that gives the figure.
      - 0
      - 10,828 after pass 7 (router); 66,775 (sign-off rules); 16,406 drc markers
      - 47.0% final
+   * - fill-registers-trial
+     - f58cc1b and 1c82bc0 on the floorplan of 6c2088c
+     - clock tree; the global route of 1c82bc0 stopped in its extra iterations
+     - -9.9 ps (f58cc1b), -4.1 ps (1c82bc0), clock tree stage
+     - -9.9 ps, -11.5 ps
+     - -3.0 ps, +1.1 ps
+     - not converged
+     - \-
+     - \-
+   * - signoff-fifth-routed
+     - c9fa98a
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - -30.6 ps (sign-off, func SS)
+     - -0.247 ns
+     - -12.2 ps (func FF)
+     - 0
+     - 1,059 after pass 15, 3,787 after pass 7 (router); 52,590 (sign-off rules); 13,696 drc markers
+     - 46.9% final
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
