@@ -32,7 +32,7 @@ misses by 30.6 ps at the slow corner on 21 read-data to merge paths and hold
 by 12.2 ps at the fast corner on 36 endpoints; 221 clock pins have edges
 slower than 60 ps at TT, the worst on a tree builder's leaf that spans
 131 um; and 467 pins exceed the 320 ps slew limit at SS. The routing ECO,
-which would repair the slack, runs only on a clean route. The project's own
+which repairs timing on the extracted route, runs only on a clean route. The project's own
 checks pass on the final netlist and database: floorplan and scan targets,
 scan shift, reset, isolation and UPF. The figures below come from the
 commits named in the table; the newest is c9fa98a. Since then the tree
