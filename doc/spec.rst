@@ -319,8 +319,9 @@ A clock gate joins the branch of the centre of its registers, wherever the
 placer put the gate itself. The tree builder then grows a leaf tree under
 each branch net and under the output of each clock gate, and nothing above
 them, with leaf clusters at most 30 um across. The builder keeps to 30
-registers a leaf but not to the diameter, and its leaves under the fill
-path's gates took registers up to 146 um apart. The leaves below each tree
+registers a leaf but not to the diameter: on a trial placement its leaves
+under the fill path's gates spanned up to 146 um in x plus y, and on
+c9fa98a a leaf of 30 result registers spanned 131 um. The leaves below each tree
 net are therefore split again by position: the registers of all of them are
 divided by recursive bisection into groups of the same sizes, and each leaf
 buffer takes the nearest group and moves to its middle. Every clock gate uses
@@ -345,10 +346,10 @@ last buffer is a BUFx8 that drives the leaf as the tree builder's leaf
 buffers do. Standing at the leaf's first register and ending in a BUFx4,
 such chains left 301 clock pins slower than 60 ps at TT after routing
 (99.8 ps at worst, run of 3bf689c), and another 75 hung on the builder's long
-leaves. With both mended, 49 clock pins are slower than 60 ps at the slow
-corner on the placement estimate and none slower than 80 ps, against 503 and
-155 without the regrouping (trial fill-registers-trial); this is not yet
-routed. On the placement of the
+leaves. On the placement of c9fa98a, the regrouping leaves 182 clock pins
+slower than 60 ps at the slow corner on the placement estimate and 14 slower
+than 80 ps, against 467 and 121 without it (record fill-registers-trial,
+clock tree stage only); it is not yet routed. On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the

@@ -38,11 +38,12 @@ proc vgu_leaf_pins {leaf} {
 }
 
 # Regroup the leaves under each tree net by position. The tree builder's leaves of 30 registers took registers
-# from far ends of a channel, up to 146 um apart although its clusters are capped at 30 um, and their clock edges
-# reached 124 ps at SS on the placement estimate (tree of f58cc1b). The registers of all leaves on one net are
-# split again by recursive bisection into groups of the same sizes, each leaf buffer takes the group nearest to
-# it and moves to the group's middle. Every leaf of one net stands at the same depth, so no latency changes but
-# that of the leaf's own wire. Leaves that drive anything but registers are left as they are.
+# from far ends of a channel, spanning up to 146 um in x plus y although its clusters are capped at 30 um, and
+# their clock edges reached 124 ps at SS on the placement estimate (tree of f58cc1b). The registers of all leaves
+# on one net are split again by recursive bisection into groups of the same sizes, and each leaf buffer takes the
+# group nearest to it and moves to the group's middle. Every leaf of one net stands at the same depth, so only the
+# wires into and out of each leaf buffer change, and the balancing below brings early leaves back. Leaves that drive
+# anything but registers are left as they are.
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -54,8 +55,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set registers_only 1
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+  foreach iterm [vgu_leaf_pins $inst] {
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
       set registers_only 0
     }
   }
@@ -70,14 +71,13 @@ dict for {net_name leaves} $leaf_nets {
     continue
   }
   set iterms {}
-  set sizes {}
   set leaf_size [dict create]
   foreach leaf $leaves {
     set leaf_iterms [vgu_leaf_pins $leaf]
-    lappend sizes [llength $leaf_iterms]
     dict set leaf_size $leaf [llength $leaf_iterms]
     lappend iterms {*}$leaf_iterms
   }
+  set sizes [dict values $leaf_size]
   set free $leaves
   foreach group [vgu_bisect_pins $iterms $sizes] {
     set group_x 0.0
@@ -101,7 +101,7 @@ dict for {net_name leaves} $leaf_nets {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 940 "cts_post: no leaf of $net_name left for a group of [llength $group] registers"
+      utl::error FLW 947 "cts_post: no leaf of $net_name left for a group of [llength $group] registers"
     }
     set free [lsearch -all -inline -not -exact $free $best]
     set output [[$best findITerm Y] getNet]

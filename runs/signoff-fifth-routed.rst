@@ -259,10 +259,11 @@ Diagnosis
 - Slack: the read-data setup miss grew from 19.2 to 30.6 ps with the spread
   crossbar, and the flow's routed extraction read -30.6 ps before the skipped
   ECO. The hold misses at FF on the result registers and on the write data
-  of one macro are new. These are the kind of residue that the routing ECO
-  repairs, and it runs only on a clean route.
-- Electrical: the slew misses fell from 1,298 to 467 pins with the routing
-  residue; the worst are still crossbar selects.
+  of one macro are new. The routing ECO's repair is meant for such misses,
+  but it runs only on a clean route, so whether it closes them is not known.
+- Electrical: the slew misses fell from 1,298 to 467 pins as the routing
+  residue fell; the two were not linked net by net. The worst are still
+  crossbar selects.
 
 Not run: the routing ECO (the route is not clean) and the hand-off views on
 this database.
