@@ -265,5 +265,32 @@ Diagnosis
   residue fell; the two were not linked net by net. The worst are still
   crossbar selects.
 
-Not run: the routing ECO (the route is not clean) and the hand-off views on
-this database.
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` ran afterwards on this run's final
+database and sign-off output, from the same clone of c9fa98a (the hand-off
+scripts, the UPF and the Makefile's hand-off rules are unchanged up to
+a391020). All 26 views were written in 387 s::
+
+   handoff: vgu.gds                       145949532 bytes
+   handoff: vgu.lef                          325237 bytes
+   handoff: vgu_func_SS.lib                 1095762 bytes
+   handoff: vgu_SS.spef                   193376994 bytes
+   handoff: all 26 views written
+
+Each mode's model at SS and FF matched the block's own port timing within
+the tolerance (largest difference 12.1 ps at SS and 14.6 ps at FF, against
+5 ps at inputs and 15 ps at outputs), and the two comparisons that must fail
+did (the shift model against func timing at SS, 4 port checks apart; the FF
+model against SS timing, 2,104 apart)::
+
+   model_check: 2156 port checks compared, largest difference 12.1 ps (model less block), tolerance 5 ps at inputs and 15 ps at outputs
+   model_check: passed, func at SS in 5 s
+   handoff-check: passed
+
+The three SPEF files are the same size, because the kit has one set of
+extraction rules for every corner. The views come from a design that is not
+signed off.
+
+Not run: the routing ECO (the route is not clean).
