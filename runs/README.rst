@@ -288,6 +288,15 @@ did not reach the stage that gives the figure.
      - 0
      - 1,059 after pass 15, 3,787 after pass 7 (router); 52,590 (sign-off rules); 13,696 drc markers
      - 46.9% final
+   * - select-copies-trial
+     - a391020 with select registers for each bank (not committed)
+     - placement; global placement diverged in every variant
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

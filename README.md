@@ -83,7 +83,7 @@ its figure.
 | `tb/` | the self-checking testbench and the BIST bench with a faulty macro |
 | `constraints/` | SDC by mode (`func`, `func_off`, `shift`) and the flow's own SDC |
 | `flow/` | ORFS configuration and hooks: synthesis, floorplan, macros, pins, fence, grid, scan swap, placement |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset, isolation, UPF, timing models), the hand-off scripts, and readers of clock, routing and grid reports |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset, isolation, UPF, timing models), the hand-off scripts, and readers of placement, clock, routing and grid reports |
 | `upf/` | the power intent |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
