@@ -289,12 +289,12 @@ did not reach the stage that gives the figure.
      - 1,059 after pass 15, 3,787 after pass 7 (router); 52,590 (sign-off rules); 13,696 drc markers
      - 46.9% final
    * - select-copies-trial
-     - a391020 with select registers for each bank (not committed)
-     - placement; global placement diverged in every variant
+     - a391020 with select registers for each bank, or for each side (not committed)
+     - placement diverged (each bank); first round of global route (each side)
+     - -1,066.4 ps (each side, global route round 1)
      - \-
-     - \-
-     - \-
-     - \-
+     - -120.6 ps
+     - 0, after 14 extra iterations
      - \-
      - \-
 

@@ -48,24 +48,26 @@ Placement
 ---------
 
 Every slice stayed on its macro's side of the region and mostly at its
-macro's height::
+macro's height (placement with main's settings)::
 
-   slice 00 x:   647  1034   996   199     0     0     0   quarter:  2733    64    39    40
-   slice 01 x:   706  1154   920   217     0     0     0   quarter:  1112  1078   713    94
-   slice 20 x:     0     0     0   277   925   993   660   quarter:  2647   119    39    50
-   slice 21 x:     0     0     0   276   821  1183   707   quarter:  1257  1327   317    86
+   slice 00 x:   472   999  1044   307     0     0     0   quarter:  2574   210    28    10
+   slice 01 x:   489  1386  1037     9     0     0     0   quarter:  1095  1639    28   159
+   slice 20 x:     0     0     0   218   949   996   590   quarter:  2710    27     7     9
+   slice 21 x:     0     0     0   204   967  1042   636   quarter:  1063  1672    10   104
 
 The global placement itself failed in every variant tried. The region
 started at the same target density as on main (0.81), but as the overflow of
 the group outside the region fell below about 0.45, that group diverged: the
-wire length doubled within 20 iterations, the channel logic (BIST
+wire length doubled within 20 iterations and the channel logic (BIST
 comparators, bank port selects, staging registers) left the channels for the
-north strip, and the SRAM data nets to those cells grew three to four times
-longer (timing-driven placement off)::
+north strip. With timing-driven placement off::
 
       280 |   0.4158 |  6.765333e+05 |   +2.64% |  2.82e-06 |
       290 |   0.5162 |  1.016360e+06 |  +50.23% |  4.46e-06 |
       300 |   0.1890 |  1.461769e+06 |  +43.82% |  6.53e-06 |
+
+The table gives the wire (HPWL) at the end of global placement, from the
+placer's log.
 
 .. list-table::
    :header-rows: 1
@@ -74,33 +76,61 @@ longer (timing-driven placement off)::
      - a391020
      - With the select registers
    * - As on main
-     - 934,519 um (main's placement)
-     - 1,756,818 um, diverged
+     - 822,255 um (main's placement; the placer diverged after its last
+       timing-driven step and went back to iteration 710)
+     - 1,893,269 um, diverged
+   * - Routability-driven placement off
+     - 1,791,767 um, diverged
+     - 1,870,132 um, diverged
    * - Global placement stopped at overflow 0.2
-     - 1,733,725 um
-     - 1,836,005 um, diverged
+     - 774,753 um
+     - 1,684,631 um, diverged
    * - Timing-driven placement off
-     - 948,739 um; route estimate 183 region tiles over 0.85 (main: 179)
-     - 1,850,808 um, diverged
+     - 789,935 um
+     - 1,560,193 um, diverged
    * - Timing-driven and routability-driven placement off
      - not run
-     - diverged (1,560,563 um at the end of global placement; the placed
-       database was not kept)
+     - 1,560,563 um, diverged
    * - Channel blockages 6 um short of the region (region target 0.70)
      - not run
-     - 1,655,005 um, diverged
+     - 1,565,633 um, diverged
 
-Wire is the placed wire of ``scripts/crossbar_spread.tcl`` (the
-half-perimeter of every signal net after legalisation), which gives 934,519 um
-for main's placement as the flow does. Stopping global placement at overflow
-0.2 is no remedy: legalisation from that state nearly doubled the wire of
-a391020's own netlist, although global placement had ended at 774,753 um.
+The frozen netlist diverges in the same way with routability-driven placement
+off, so the group outside the region is near the edge of stability on main's
+netlist too, and main's placement stands only because the placer went back to
+its last good iteration. The placed database of main's settings with the
+select registers has 1,861,928 um of placed wire against 934,519 um on main
+(``scripts/crossbar_spread.tcl``, the same figure as the flow's), and its
+route estimate had 409 region tiles over 0.85 against 179.
 
 Since the outer group diverged at the region's usual target and at 0.70 as
 well, the region's density is not the cause, and the cause was not found. The
-change is not taken. The route estimate of the first diverged placement had
-409 region tiles over 0.85 and 2,419,886 um of wire, which says nothing about
-the change itself.
+change is not taken.
 
-Not done: clock tree, global route and detailed route with the change, and
-the sign-off checks on its netlist (equivalence, mutants, gate-level bench).
+A copy for each side
+--------------------
+
+A smaller change was tried next: two ``word_select`` registers for each
+slot and word, one for the west banks and one for the east banks, each
+loaded only for lanes that read its side (512 flip-flops instead of 256,
+``bank_select`` unchanged, 54,092 cells at synthesis). The bench passed all
+11 runs. Global placement again diverged after its overflow fell below 0.45,
+but the routability step's return to its snapshot left a placement like
+main's: 966,162 um of placed wire, the channel logic in the channels, and
+every slice on its own side::
+
+   slice 00 x:   617  1000   945   342     0     0     0   quarter:  2795   104     5     0
+   slice 20 x:     0     0     0     0   958  1115   760   quarter:  2731   100     2     0
+
+The side copies then stand in the middle of their side (108 of the 512 at
+x 80 to 90 um, y 100 to 120 um), and each drives both banks of its side over
+the full height. The route estimate had 250 region tiles over 0.85 against
+179, with M7 in use at 0.50 over the region against 0.28 (at 1.00 in its
+worst tiles). The clock tree stage read setup -83.9 ps and needed 4 hold
+cells (main: -138.8 ps and 83). Global routing needed 14 extra iterations in
+its first pass and 7 after the first repair, against 5, and read setup
+-1,066.4 ps and hold -120.6 ps after its first round (main: -17.4 ps and
+-1.6 ps), so it was stopped there. The worst paths were not read.
+
+Not done: detailed routing with either change, and the sign-off checks on
+their netlists (equivalence, mutants, gate-level bench).
