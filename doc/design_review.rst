@@ -226,7 +226,12 @@ whether each one passed.
        With the region spread over its full height again and the same VIA12
        landing, the route of c9fa98a left 3,787 after seven passes and 1,059
        after fifteen, 61% of them where the west column's read data enters
-       the read registers (x 60 to 70 um, y 50 to 70 um).
+       the read registers (x 60 to 70 um, y 50 to 70 um). With the clock
+       leaves regrouped, the route of a391020 left 1,130, 69% in the same two
+       tiles, where the crossbar's select registers and the roots of their
+       buffer trees stand too. Select registers for each bank or each side
+       kept the slices beside their macros but were not taken
+       (runs/select-copies-trial.rst).
        The finding stays open until detailed routing ends clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

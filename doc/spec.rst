@@ -349,7 +349,9 @@ such chains left 301 clock pins slower than 60 ps at TT after routing
 leaves. On the placement of c9fa98a, the regrouping leaves 182 clock pins
 slower than 60 ps at the slow corner on the placement estimate and 14 slower
 than 80 ps, against 467 and 121 without it (record fill-registers-trial,
-clock tree stage only); it is not yet routed. On the placement of the
+clock tree stage only). After routing, 22 of 6,889 clock pins are slower than
+60 ps at TT, the worst at 67.2 ps, against 221 and 119.6 ps without it (run of
+a391020). On the placement of the
 clock-tree trial, the ``clk`` registers then arrive at 414 ps on average at
 the slow corner and 263 ps at the fast corner, and every register on a
 ``req_*``, ``fill_*`` or ``res_*`` path is within 19 ps of that mean at the
@@ -1091,14 +1093,16 @@ its top and bottom 20 um nearly empty and packed the crossbar between them at
 0.55 to 0.70. Detailed routing then left 10,828 violations after seven passes
 on 3bf689c, 71% of them in the region between x 60 and 90 um, and 1,059 after
 fifteen passes on c9fa98a with the region spread, with the same VIA12
-landing; after seven passes the counts were 10,828 and 3,787. The residue of
-c9fa98a lies where the west column's read data enters the read registers
-(61% in two tiles at x 60 to 70 um, y 50 to 70 um).
+landing; after seven passes the counts were 10,828 and 3,787. With the
+regrouped clock leaves, a391020 left 1,130. The residue lies where the west
+column's read data enters the read registers (69% in two tiles at x 60 to
+70 um, y 50 to 70 um on a391020), and the hottest tile also holds the
+``word_select`` registers and the roots of the crossbar's select trees.
 
-After routing, c9fa98a misses setup by 30.6 ps at the slow corner on 21
-read-data paths into the merge register and hold by 12.2 ps at the fast
-corner on 36 endpoints. The sustained run's fill-free window draws 97.0 mW,
-and the static drop is 1.85% on VDD, 1.13% on VDDG and 1.97% on VSS. The
-final database holds 55,274 placed cells at 46.9% utilization. These figures
-come from the run records signoff-fourth-routed and signoff-fifth-routed in
-the runs folder.
+After routing, a391020 misses setup by 31.6 ps at the slow corner on 27
+endpoints (fill inputs and read-data paths into the merge register) and hold
+by 7.4 ps at the fast corner on 15 endpoints. The sustained run's fill-free
+window draws 96.9 mW, and the static drop is 1.85% on VDD, 1.17% on VDDG and
+2.10% on VSS. The final database holds 55,141 placed cells at 46.8%
+utilization. These figures come from the run records signoff-fourth-routed,
+signoff-fifth-routed and signoff-sixth-routed in the runs folder.

@@ -288,6 +288,15 @@ did not reach the stage that gives the figure.
      - 0
      - 1,059 after pass 15, 3,787 after pass 7 (router); 52,590 (sign-off rules); 13,696 drc markers
      - 46.9% final
+   * - signoff-sixth-routed
+     - a391020
+     - GDS and whole sign-off, SIGNOFF OPEN
+     - -31.6 ps (sign-off, func SS)
+     - -0.310 ns
+     - -7.4 ps (func FF)
+     - 0
+     - 1,130 after pass 15 (router); 52,330 (sign-off rules); 13,712 drc markers
+     - 46.8% final
    * - select-copies-trial
      - a391020 with select registers for each bank, or for each side (not committed)
      - placement diverged (each bank); first round of global route (each side)
