@@ -1,11 +1,14 @@
-Select registers for each bank
-==============================
+Select registers of the crossbar
+================================
 
-Runs: ``make test`` and ``make synth place THREADS=4`` in a clone of a391020
-with the RTL change below applied and not committed, and, for comparison,
-``make place THREADS=4`` in a clone of a391020 itself with the same placement
-settings. Each build folder held the synthesis and floorplan of a391020 where
-their inputs were unchanged. No database went past placement.
+Runs: ``make test`` and ``make synth place THREADS=4`` (``make grt`` for
+the second change) in clones of a391020 with an RTL change applied and not
+committed, ``make place THREADS=3`` with a placement hook for the third
+change, and, for comparison, ``make place THREADS=4`` in a clone of a391020
+itself with the same placement settings. Each build folder held the synthesis
+and floorplan of a391020 where their inputs were unchanged. Wire and
+placement figures come from ``scripts/crossbar_spread.tcl``, route estimates
+from ``flow/route_estimate.tcl``'s settings and ``scripts/route_usage.tcl``.
 
 Cause
 -----
@@ -132,5 +135,51 @@ its first pass and 7 after the first repair, against 5, and read setup
 -1,066.4 ps and hold -120.6 ps after its first round (main: -17.4 ps and
 -1.6 ps), so it was stopped there. The worst paths were not read.
 
-Not done: detailed routing with either change, and the sign-off checks on
-their netlists (equivalence, mutants, gate-level bench).
+Moving the select registers
+---------------------------
+
+The third trial keeps the frozen RTL and moves the 320 select registers
+instead. After global placement, each ``word_select`` and ``bank_select``
+register, with the inverter on its inverting output, goes to the middle of
+the slice cells that its buffer tree reaches, and the buffers that global
+placement had put into those trees are taken out, so that the repair after
+legalisation builds them again from there (a hook in
+``flow/place_global_post.tcl`` of a clone of a391020, not committed)::
+
+   place: 319 crossbar select registers moved to the middle of their slice cells, 1974 buffers of their trees taken out
+
+Global placement is the same as main's, since the move comes after it. Since
+each word select feeds the slices of all four banks, 256 of them land near
+the region's centre (225 at x 80 to 90 um, y 60 to 80 um). The two-iteration
+route estimate over the region, with 5 um tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main (a391020)
+     - Select registers moved
+   * - Placed wire
+     - 934,519 um
+     - 906,117 um
+   * - Region tiles over 0.85 on some layer
+     - 179 of 532
+     - 155 of 532
+   * - West edge, x 55 to 75 um, y 45 to 75 um: tiles over 0.85; mean use of
+       M2, M4, M6
+     - 20 of 24; 0.84, 0.86, 0.69
+     - 15 of 24; 0.78, 0.77, 0.59
+   * - Centre, x 75 to 95 um, y 55 to 85 um: tiles over 0.85; mean use of
+       M2, M3, M7
+     - 12 of 24; 0.84, 0.68, 0.35
+     - 19 of 24; 0.86, 0.78, 0.62
+
+The move cools the tiles where the router leaves its residue and warms the
+centre, where the registers now stand together. It is the candidate for the
+next routed run, with the registers spread around the centre rather than
+stacked. The clock tree and global route of this placement were started
+afterwards and are not in this record.
+
+Not done: detailed routing with any of the three changes, and the sign-off
+checks on the netlists of the first two (equivalence, mutants, gate-level
+bench).
