@@ -186,4 +186,20 @@ Diagnosis
   routing ECO, which would repair both, runs only on a clean route.
 - Electrical: the slew misses are still crossbar select inputs, as before.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` ran afterwards in the same clone.
+All 26 views were written in 423 s. Each mode's model at SS and FF matched the
+block's own port timing within the tolerance (largest difference 12.0 ps at
+SS and 14.3 ps at FF), and the two comparisons that must fail did (the shift
+model against func timing at SS, 4 port checks apart; the FF model against
+SS timing, 2,093 apart)::
+
+   handoff: all 26 views written
+   model_check: 2156 port checks compared, largest difference 12.0 ps (model less block), tolerance 5 ps at inputs and 15 ps at outputs
+   handoff-check: passed
+
+The views come from a design that is not signed off.
+
 Not run: the routing ECO (the route is not clean).
