@@ -175,10 +175,31 @@ route estimate over the region, with 5 um tiles:
      - 19 of 24; 0.86, 0.78, 0.62
 
 The move cools the tiles where the router leaves its residue and warms the
-centre, where the registers now stand together. It is the candidate for the
-next routed run, with the registers spread around the centre rather than
-stacked. The clock tree and global route of this placement were started
-afterwards and are not in this record.
+centre, where the registers now stand together. ``make grt THREADS=10`` on
+this placement then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main (a391020, sixth routed run)
+     - Select registers moved
+   * - Clock tree stage: setup WNS, hold cells, hold WNS after repair
+     - -138.8 ps, 83, -0.2 ps
+     - -125.3 ps, 906, -12.1 ps
+   * - Port registers' largest distance from the mean
+     - 37.4 ps
+     - 36.9 ps
+   * - First global route: extra iterations, wire
+     - 5, 1,246,112 um
+     - 3, 1,233,118 um
+
+The route needs fewer extra iterations, but hold repair at the clock tree
+stage put in eleven times as many cells and still missed; those paths were
+not read. The move is the candidate for the next routed run once that is
+understood, with the registers spread around the centre rather than stacked.
+The repair rounds of that global route had not ended when this record was
+written.
 
 Not done: detailed routing with any of the three changes, and the sign-off
 checks on the netlists of the first two (equivalence, mutants, gate-level
