@@ -32,7 +32,7 @@ corner on 27 endpoints (fill inputs and read-data to merge paths) and hold
 by 7.4 ps at the fast corner on 15; with the tree builder's leaves regrouped
 by position, 22 clock pins have edges slower than 60 ps at TT (221 on
 c9fa98a), the worst at 67.2 ps; and 431 pins exceed the 320 ps slew limit at
-SS, nearly all on crossbar select inputs. The routing ECO, which repairs
+SS, 403 of them on inputs of the crossbar slices. The routing ECO, which repairs
 timing on the extracted route, runs only on a clean route. A register of
 each crossbar select for each bank, or for each side, was tried at placement
 and global route and not taken (runs/select-copies-trial.rst). The
