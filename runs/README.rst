@@ -298,8 +298,8 @@ did not reach the stage that gives the figure.
      - 1,130 after pass 15 (router); 52,330 (sign-off rules); 13,712 drc markers
      - 46.8% final
    * - select-copies-trial
-     - a391020 with select registers for each bank, or for each side (not committed)
-     - placement diverged (each bank); first round of global route (each side)
+     - a391020 with select registers for each bank or for each side, or moved (not committed)
+     - placement diverged (each bank); first round of global route (each side); first global route (moved)
      - -1,066.4 ps (each side, global route round 1)
      - \-
      - -120.6 ps

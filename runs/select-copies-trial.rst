@@ -3,8 +3,8 @@ Select registers of the crossbar
 
 Runs: ``make test`` and ``make synth place THREADS=4`` (``make grt`` for
 the second change) in clones of a391020 with an RTL change applied and not
-committed, ``make place THREADS=3`` with a placement hook for the third
-change, and, for comparison, ``make place THREADS=4`` in a clone of a391020
+committed, ``make place THREADS=3`` and then ``make grt THREADS=10`` with a
+placement hook for the third change, and, for comparison, ``make place THREADS=4`` in a clone of a391020
 itself with the same placement settings. Each build folder held the synthesis
 and floorplan of a391020 where their inputs were unchanged. Wire and
 placement figures come from ``scripts/crossbar_spread.tcl``, route estimates
@@ -14,8 +14,8 @@ Cause
 -----
 
 The fifth routed run (c9fa98a) misses setup on the read-register word
-selects into the merge, and 438 of its 467 slew misses at SS are select
-inputs of the crossbar slices. Each ``word_select`` bit is one register
+selects into the merge, and 438 of its 467 slew misses at SS are inputs of
+the crossbar slices, the worst of them select inputs. Each ``word_select`` bit is one register
 that feeds the slices of all four banks, and ``bank_select`` feeds both
 slices of a bank. On the placement that main gives, the 256 ``word_select``
 registers stand at the region's west edge (184 of them at x 50 to 70 um,
@@ -43,9 +43,10 @@ Change
 bank's selects directly instead of forming them from the shared ones. The
 function is unchanged: the bench passed all 11 runs on the RTL. Synthesis
 gave 55,274 cells against 53,210 (``u_read_reg`` 7,976 against 5,528,
-``u_xbar`` 26,624 against 27,008), so the region gains 704 flip-flops and the
-region's chains need 570 flip-flops each (ten chains of 527 instead of nine of
-507) to keep the 15 scan ports.
+``u_xbar`` 26,624 against 27,008), so the region gains 704 flip-flops, and
+the trial raised the chain length limit from 510 to 570 to keep the 15 scan
+ports (ten region chains instead of nine, four ``clk`` chains of up to 563 on
+VDD instead of five).
 
 Placement
 ---------
@@ -53,17 +54,17 @@ Placement
 Every slice stayed on its macro's side of the region and mostly at its
 macro's height (placement with main's settings)::
 
-   slice 00 x:   472   999  1044   307     0     0     0   quarter:  2574   210    28    10
-   slice 01 x:   489  1386  1037     9     0     0     0   quarter:  1095  1639    28   159
+   slice 00 x:   472   999  1044   307     0     0     0   quarter:  2574   209    29    10
+   slice 01 x:   489  1386  1037     9     0     0     0   quarter:  1082  1648    32   159
    slice 20 x:     0     0     0   218   949   996   590   quarter:  2710    27     7     9
-   slice 21 x:     0     0     0   204   967  1042   636   quarter:  1063  1672    10   104
+   slice 21 x:     0     0     0   204   967  1042   636   quarter:  1043  1692    10   104
 
 The global placement itself failed in every variant tried. The region
 started at the same target density as on main (0.81), but as the overflow of
 the group outside the region fell below about 0.45, that group diverged: the
-wire length doubled within 20 iterations and the channel logic (BIST
-comparators, bank port selects, staging registers) left the channels for the
-north strip. With timing-driven placement off::
+wire length doubled within 20 iterations, and on the one diverged placed
+database that was read cell by cell the channel logic had left the channels
+for the north strip. With timing-driven placement off::
 
       280 |   0.4158 |  6.765333e+05 |   +2.64% |  2.82e-06 |
       290 |   0.5162 |  1.016360e+06 |  +50.23% |  4.46e-06 |
@@ -122,8 +123,8 @@ but the routability step's return to its snapshot left a placement like
 main's: 966,162 um of placed wire, the channel logic in the channels, and
 every slice on its own side::
 
-   slice 00 x:   617  1000   945   342     0     0     0   quarter:  2795   104     5     0
-   slice 20 x:     0     0     0     0   958  1115   760   quarter:  2731   100     2     0
+   slice 00 x:   617  1000   945   342     0     0     0   quarter:  2795   103     6     0
+   slice 20 x:     0     0     0     0   958  1115   760   quarter:  2728   103     2     0
 
 The side copies then stand in the middle of their side (108 of the 512 at
 x 80 to 90 um, y 100 to 120 um), and each drives both banks of its side over
@@ -193,13 +194,17 @@ this placement then gave:
    * - First global route: extra iterations, wire
      - 5, 1,246,112 um
      - 3, 1,233,118 um
+   * - Global route repair after its first round: setup, hold
+     - -17.4 ps, -1.6 ps
+     - -65.3 ps, +0.1 ps
 
 The route needs fewer extra iterations, but hold repair at the clock tree
-stage put in eleven times as many cells and still missed; those paths were
-not read. The move is the candidate for the next routed run once that is
+stage put in eleven times as many cells and still missed, and setup after
+the first round of global routing is 48 ps worse; none of those paths were
+read. The move is the candidate for the next routed run once that is
 understood, with the registers spread around the centre rather than stacked.
-The repair rounds of that global route had not ended when this record was
-written.
+The later repair rounds of that global route had not ended when this record
+was written.
 
 Not done: detailed routing with any of the three changes, and the sign-off
 checks on the netlists of the first two (equivalence, mutants, gate-level

@@ -176,15 +176,19 @@ Diagnosis
 - Routing: the leaves did not move the residue. It stays where the west
   column's lower read-data pin groups meet the read registers, now 69% in
   two tiles, and that spot also holds the roots of the crossbar's select
-  trees. Moving the select registers there, or splitting them by bank or by
-  side, is the next step (runs/select-copies-trial.rst).
+  trees. Splitting the select registers by bank or by side was tried and not
+  taken; moving them out of that tile is the candidate, once the hold
+  repair that the move brought at the clock tree stage is understood
+  (runs/select-copies-trial.rst).
 - Slack: half the setup misses are now fill inputs. Global placement leaves
   171 of the 512 fill input registers above the macro columns, in the north
   strip, far from their west pins. The read-register selects into the merge
   make up the rest. The hold misses
-  fell to 7.4 ps at FF, on sorter to scheduler paths in the region. The
+  fell to 7.4 ps at FF, 10 of the 15 on sorter to scheduler paths in the
+  region. The
   routing ECO, which would repair both, runs only on a clean route.
-- Electrical: the slew misses are still crossbar select inputs, as before.
+- Electrical: 403 of the 431 slew misses are inputs of the crossbar slices,
+  the worst of them select inputs, as before.
 
 Hand-off views
 --------------

@@ -14,7 +14,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "crossbar_spread: $database"
 
-# Count each slice's cells by 10 um column and by quarter of the column height
+# Count each slice's cells by 10 um column and by macro height, which is a quarter of the column
+set sram_master [[ord::get_db] findMaster fakeram7_64x256]
+if {$sram_master eq "NULL"} {
+  error "crossbar_spread: no fakeram7_64x256 master in $database"
+}
+set sram_height [$sram_master getHeight]
 set columns {50 60 70 80 90 100 110}
 set slices [dict create]
 set registers [dict create]
@@ -24,7 +29,7 @@ foreach inst [$block getInsts] {
   set column [expr {int($x / $dbu / 10) * 10}]
   if {[regexp {u_xbar/g_bank\\\[(\d)\\\]\.g_half\\\[(\d)\\\]\.u_slice/} $name -> bank half]} {
     dict incr slices "$bank$half x$column"
-    dict incr slices "$bank$half q[expr {int($y / $dbu / 46.8)}]"
+    dict incr slices "$bank$half q[expr {$y / $sram_height}]"
   } elseif {[regexp {u_read_reg/(word_select|bank_select|slot_select)} $name -> kind]
             && [string match *DF* [[$inst getMaster] getName]]} {
     dict incr registers "$kind x$column y[expr {int($y / $dbu / 20) * 20}]"
@@ -57,20 +62,16 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set x0 1e18
-  set y0 1e18
-  set x1 -1e18
-  set y1 -1e18
+  set xs {}
+  set ys {}
   set driver "(port)"
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
     }
-    set x0 [expr {min($x0, $x)}]
-    set x1 [expr {max($x1, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set y1 [expr {max($y1, $y)}]
+    lappend xs $x
+    lappend ys $y
     if {[$iterm isOutputSignal]} {
       set driver [file dirname [[$iterm getInst] getName]]
     }
@@ -78,14 +79,13 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     lassign [$bterm getFirstPinLocation] found x y
     if {$found} {
-      set x0 [expr {min($x0, $x)}]
-      set x1 [expr {max($x1, $x)}]
-      set y0 [expr {min($y0, $y)}]
-      set y1 [expr {max($y1, $y)}]
+      lappend xs $x
+      lappend ys $y
     }
   }
   regsub -all {\\\[[0-9]+\\\]} $driver {[]} driver
-  set length [expr {(($x1 - $x0) + ($y1 - $y0)) / double($dbu)}]
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   dict set wire $driver [expr {[dict exists $wire $driver] ? [dict get $wire $driver] + $length : $length}]
   set total [expr {$total + $length}]
 }

@@ -28,14 +28,16 @@ DRC, LVS, slack, clock slew and cell slew do not. Detailed routing, capped
 at fifteen passes, left 1,130 violations (1,059 on c9fa98a), 69% of them in
 two tiles where the west column's read data enters the read registers and
 the crossbar's select trees start. Setup misses by 31.6 ps at the slow
-corner on 27 endpoints (fill inputs and read-data to merge paths) and hold
+corner on 27 endpoints (fill inputs, and read-register selects into the merge) and hold
 by 7.4 ps at the fast corner on 15; with the tree builder's leaves regrouped
 by position, 22 clock pins have edges slower than 60 ps at TT (221 on
 c9fa98a), the worst at 67.2 ps; and 431 pins exceed the 320 ps slew limit at
 SS, 403 of them on inputs of the crossbar slices. The routing ECO, which repairs
 timing on the extracted route, runs only on a clean route. A register of
 each crossbar select for each bank, or for each side, was tried at placement
-and global route and not taken (runs/select-copies-trial.rst). The
+and global route and not taken; moving the existing select registers out of
+the hottest tile cools it in the route estimate but brought 906 hold cells at
+the clock tree stage, and is not in the flow (runs/select-copies-trial.rst). The
 project's own checks pass on the final netlist and database: floorplan and
 scan targets, scan shift, reset, isolation and UPF. The figures below come
 from the commits named in the table; the newest is a391020. The SDC sets no
