@@ -11,8 +11,8 @@ registers are specified in the interface, which you should read with this
 document.
 
 The block is not signed off. Every figure below names the run it comes from.
-Unless stated otherwise that is the routed sign-off run on commit c611dfc
-(``runs/signoff-first-routed.rst``), the last complete run to GDS. Figures
+Unless stated otherwise that is the routed sign-off run on commit a391020
+(``runs/signoff-sixth-routed.rst``), the last complete run to GDS. Figures
 that rest on the typical-only SRAM model are marked as estimates, and the
 open items are listed at the end.
 
@@ -58,7 +58,7 @@ power control and test pins are on the north edge on M5. West and east pins
 are 0.072 um deep and 0.032 um tall, north pins 0.064 um square. The table
 gives the centre of each pin shape. Within a bus, bits ascend with y on the
 west and east edges and with x on the north edge. The figures come from the
-final database of run c611dfc.
+final database of run a391020 and agree with the abstract of that run.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ final database of run c611dfc.
      - x 114.252 to 167.244
 
 Neighbouring west pins stand 0.192 or 0.256 um apart, east pins 0.320 or
-0.384 um, and AHB pins 0.576 um. The
+0.384 um, and AHB pins 0.576 or 0.624 um. The
 request, fill and result wires cross the SRAM columns on M6 inside the block,
 so you should bring the buses to the edge at these heights and not
 re-order them.
@@ -322,16 +322,17 @@ Clock insertion delay
 
 .. note::
 
-   Figures from run c611dfc (final database ``6_final.odb`` of that run).
+   Figures from run a391020 (final database ``6_final.odb`` of that run).
    They were measured with OpenROAD on that database with propagated clocks
    and the parasitics that sign-off extracted from it, at each corner's
    Liberty, with ``test_mode`` and ``scan_en`` at 0, the ``clk`` and ``fclk``
    pins driven by BUFx2_ASAP7_75t_R as the constraints assume, and no derate.
    A figure is the arrival of the rising edge at the sinks in ps, with the
    clock defined at the block's clock pin. With an ideal edge at the pin in
-   place of the driver, a register at SS sees its clock 11 ps earlier. The kit has a
-   single RC rule set, so the same parasitics serve all three corners. The
-   SRAM row rests on the typical-only macro model and is an estimate.
+   place of the driver, a ``clk`` register at SS sees its clock 15 ps earlier
+   and an ``fclk`` register 34 ps earlier. The kit has a single RC rule set,
+   so the same parasitics serve all three corners. The SRAM row rests on the
+   typical-only macro model and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -342,32 +343,33 @@ Clock insertion delay
      - TT, 0.70 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``, all registers (6,816)
-     - 404.5 / 502.0 / 572.0
-     - 291.8 / 363.0 / 419.2
-     - 229.0 / 286.1 / 334.9
+     - 298.4 / 364.0 / 411.7
+     - 227.7 / 278.9 / 316.6
+     - 188.3 / 231.3 / 263.6
    * - ``clk``, VDD registers (2,253)
-     - 404.5 / 462.8 / 542.1
-     - 291.8 / 332.5 / 396.0
-     - 229.0 / 260.9 / 315.4
+     - 298.4 / 344.9 / 410.5
+     - 227.7 / 260.8 / 316.6
+     - 188.3 / 213.2 / 263.4
    * - ``clk``, VDDG registers (4,563)
-     - 473.7 / 521.4 / 572.0
-     - 339.4 / 378.1 / 419.2
-     - 265.4 / 298.5 / 334.9
+     - 351.4 / 373.5 / 411.7
+     - 269.7 / 287.9 / 315.1
+     - 223.7 / 240.2 / 263.6
    * - ``clk``, SRAM clock pins (8), estimate
-     - 412.5 / 432.6 / 466.7
-     - 295.1 / 314.6 / 345.3
-     - 230.8 / 249.9 / 278.8
+     - 332.2 / 339.0 / 347.7
+     - 254.2 / 261.7 / 269.9
+     - 210.2 / 217.9 / 225.6
    * - ``fclk``, registers (73)
-     - 89.3 / 93.3 / 96.8
-     - 63.3 / 66.5 / 69.1
-     - 48.7 / 51.5 / 53.6
+     - 91.5 / 93.9 / 96.9
+     - 65.2 / 67.6 / 70.6
+     - 50.5 / 53.0 / 56.0
 
 The port budgets below count from the mean arrival at the registers, not from
 the clock pin. Your tree must therefore deliver ``clk`` to the block's pin
 ahead of the registers that talk to the block by the mean of the first row
-(502.0 ps at SS), and ``fclk`` likewise by the mean of the last row. The
-macros are clocked about 50 ps ahead of the registers that feed them on
-purpose, to meet their hold time with fewer delay cells.
+(364.0 ps at SS), and ``fclk`` likewise by the mean of the last row. The
+macros are clocked 24 to 39 ps ahead of the registers that drive their
+address and control on purpose, to meet their hold time with fewer delay
+cells.
 
 Port budgets
 ============
@@ -509,10 +511,10 @@ Hand-off views
 
 The netlists are flat, and instance names keep the ``u_gated/`` prefix of
 the RTL hierarchy, but that prefix does not decide a cell's domain. In run
-c611dfc, 41 buffers named under ``u_gated/`` sit on VDD just outside the
-region, where they drive its reset, clock, request and held-fill inputs, and
-2,236 clock and repair buffers on VDDG are not named under it. Take a cell's
-domain from its supply pins in ``vgu_pg.v``.
+a391020, 40 buffers named under ``u_gated/`` sit on VDD outside the region,
+where they drive inputs of the region, and 614 clock, repair and hold buffers
+and inverters on VDDG are not named under it. Take a cell's domain from its
+supply pins in ``vgu_pg.v``.
 
 Power intent
 ============
@@ -574,14 +576,9 @@ value while it is at its isolating level and pass the data otherwise. It also
 reads a copy of the UPF that names the region's reset as the enable, and
 requires that copy to fail.
 
-On the final database of run c611dfc, 580 nets leave VDDG and 574 of them
-reach a clamp on ``iso_n`` directly. The scan outputs of six region chains
-(``scan_out[2]``, 3, 4, 6, 7 and 8) pass always-on buffers that timing
-repair placed in the east channel before they reach their clamps at the north
-edge, so the check fails there. While VDDG is off those buffers have floating
-inputs and can draw current, although the clamps still hold ``scan_out`` at
-0. On the placed database of the same run all 580 nets reach a clamp, and
-the check passes.
+On the final database and the final netlist of run a391020, 580 nets leave
+VDDG and each of them reaches a clamp on ``iso_n``, so the check passes. The
+copy with the wrong enable fails on all 580 nets, as it must.
 
 Estimates
 =========
@@ -590,10 +587,9 @@ The SRAM (fakeram7_64x256) has only a typical view, which sign-off uses at
 every corner with a 10% derate. These figures rest on it and are estimates:
 
 * every timing figure on a path into or out of a macro, at every corner,
-  among them the read-data path that sets the worst setup slack,
-* the macro clock arriving about 50 ps early, and the SRAM rows of the
+* the macro clock arriving 24 to 39 ps early, and the SRAM rows of the
   insertion delay table,
-* the power of the workload's peak window (100.1 mW in run c611dfc, with
+* the power of the workload's peak window (96.9 mW in run a391020, with
   4 mW a macro) and every IR drop and IR map that follows from it.
 
 No port path passes a macro. The port arcs of the timing models end at the
@@ -602,7 +598,7 @@ request buffer, the fill input register and the result output register.
 What is not signed off
 ======================
 
-Run c611dfc ended in SIGNOFF FAIL, and ``signoff/pending`` lists every open
+Run a391020 ended in SIGNOFF OPEN, and ``signoff/pending`` lists every open
 item with its figure. These are the ones that affect you:
 
 .. list-table::
@@ -610,28 +606,32 @@ item with its figure. These are the ones that affect you:
    :widths: 20 80
 
    * - Item
-     - State in run c611dfc
+     - State in run a391020
    * - Routing, DRC, LVS
-     - Detailed routing left 5,510 violations. Sign-off counts 31,153 DRC
-       markers and 196 shorts, one of them between VDD and VSS. The GDS is
-       not yet fit for tape-out.
-   * - Static IR drop
-     - 42.1% on VSS, 11.2% on VDDG and 8.1% on VDD, against 2.4% at peak
-       draw
+     - Detailed routing, capped at fifteen passes, left 1,130 violations.
+       Sign-off counts 52,330 rule violations and 236 shorts in the route,
+       and 13,712 DRC markers in the 94 of 468 windows that it checked. LVS
+       finds 70 shorts. One of them joins VDDG and VSS through two clock
+       nets, and another joins VDD and the AHB nets ``hrdata[8]``,
+       ``hrdata[24]`` and ``hwdata[30]``. Ten wires on M2 are missing from
+       the GDS. The GDS is not yet fit for tape-out.
    * - Setup and hold
-     - Setup misses by 54.4 ps at SS in func and func_off. Hold misses by
-       0.3 ps at SS and 12.9 ps at FF, on scan inputs.
-   * - Clock at the port registers
-     - The ``clk`` registers at the ports spread 92 ps around their mean at
-       SS, against 47 ps
+     - Setup misses by 31.6 ps at SS in func and func_off, on 27 endpoints.
+       Fourteen of them are paths from the fill inputs to the fill input
+       registers (the worst from ``fill_data[383]``), and 13 are read-register
+       selects into the merge. Hold misses by 7.4 ps at FF on 15
+       endpoints and by 3.3 ps at TT on 4, in every mode, all of them inside
+       the block. No port path misses hold.
+   * - Clock slew
+     - 22 of 6,889 register clock pins see an edge slower than 60 ps at TT,
+       the worst 67.2 ps on a fill input register. The ``clk`` registers at
+       the ports lie within 26.7 ps of the mean at SS, against 47 ps, so the
+       port skew passes.
    * - Slew
-     - 517 pins over 320 ps at SS after extraction
-   * - Scan ports
-     - 12 scan ports meet logic without a buffer. Buffers at every scan
-       port have been added since, but not yet routed.
-   * - Isolation at the region boundary
-     - Six region scan outputs pass always-on buffers before their clamps
-       (``make upf-check``, above)
+     - After extraction 431 pins exceed 320 ps at SS, 124 at TT and 117 at
+       FF. The worst, 423.4 ps at SS, is a select input of a crossbar slice.
 
-The four-state isolation simulation and the power-down, fill, power-up and
-gather sequence pass on the final netlist of the same run.
+The static IR drop passes, at 1.85% on VDD, 1.17% on VDDG and 2.10% on VSS
+against 2.4% at peak draw. The four-state isolation simulation and the
+power-down, fill, power-up and gather sequence pass on the final netlist of
+the same run.
