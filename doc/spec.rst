@@ -499,18 +499,6 @@ of each column are moved into its channel after global placement, at the
 height where the placer left them, because the fill input register drives
 both sets and the placer left some of the east ones in the west channel.
 
-The crossbar's select registers (``word_select`` and ``bank_select`` in the
-read stage) are moved after global placement as well. Each one, with the
-inverter on its output, goes to the middle of the slice cells that it
-selects in, and the buffers that global placement put on its tree are taken
-out, so that the repair before legalisation builds the tree again from the
-new root. The placer holds the word selects at the region's west edge beside
-the read-data registers, although each one feeds slices of all four banks,
-and there the roots of their trees shared the tile where detailed routing
-left most of its violations. The move takes the route estimate from 179 to
-155 region tiles above 0.85 and the placed wire from 934,519 to 906,117 um
-(select register trial in the runs folder).
-
 Routing layers
 --------------
 
