@@ -231,7 +231,10 @@ whether each one passed.
        tiles, where the crossbar's select registers and the roots of their
        buffer trees stand too. Select registers for each bank or each side
        kept the slices beside their macros but were not taken
-       (runs/select-copies-trial.rst).
+       (runs/select-copies-trial.rst). Moving the select registers to the
+       middle of their slices cooled that tile in the estimate, but the
+       route of b75e7be stood at twice the count of a391020 after six
+       passes and was taken back (runs/select-move-routed.rst).
        The finding stays open until detailed routing ends clean.
      - ``make route-estimate`` on the placed design, and detailed routing
        once the estimate is clean

@@ -306,6 +306,15 @@ did not reach the stage that gives the figure.
      - 0, after 14 extra iterations
      - \-
      - \-
+   * - select-move-routed
+     - b75e7be
+     - detailed route, stopped after pass 6
+     - -61.7 ps (global route)
+     - \-
+     - -37.6 ps (global route)
+     - 0
+     - 10,649 after pass 6 (router)
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

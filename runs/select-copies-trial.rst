@@ -204,8 +204,9 @@ the first round of global routing is 48 ps worse; none of those paths were
 read. The move is the candidate for the next routed run once that is
 understood, with the registers spread around the centre rather than stacked.
 The later repair rounds of that global route had not ended when this record
-was written.
+was written. The move was then routed as it stands, without the spread, and
+taken back (runs/select-move-routed.rst).
 
-Not done: detailed routing with any of the three changes, and the sign-off
+Not done: detailed routing with the first two changes, and the sign-off
 checks on the netlists of the first two (equivalence, mutants, gate-level
 bench).
