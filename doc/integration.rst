@@ -12,7 +12,9 @@ document.
 
 The block is not signed off. Every figure below names the run it comes from.
 Unless stated otherwise that is the routed sign-off run on commit a391020
-(``runs/signoff-sixth-routed.rst``), the last complete run to GDS. Figures
+(``runs/signoff-sixth-routed.rst``). Release 1.0 (commit 2d4fee9,
+``runs/release-1.0.rst``) keeps that run's routed design and changes only
+the GDS writing, so every figure of that run holds for the release. Figures
 that rest on the typical-only SRAM model are marked as estimates, and the
 open items are listed at the end.
 
@@ -598,8 +600,8 @@ request buffer, the fill input register and the result output register.
 What is not signed off
 ======================
 
-Run a391020 ended in SIGNOFF OPEN, and ``signoff/pending`` lists every open
-item with its figure. These are the ones that affect you:
+Run a391020 and release 1.0 ended in SIGNOFF OPEN, and ``signoff/pending``
+lists every open item with its figure. These are the ones that affect you:
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +615,9 @@ item with its figure. These are the ones that affect you:
        and 13,712 DRC markers in the 94 of 468 windows that it checked. LVS
        finds 70 shorts. One of them joins VDDG and VSS through two clock
        nets, and another joins VDD and the AHB nets ``hrdata[8]``,
-       ``hrdata[24]`` and ``hwdata[30]``. Ten wires on M2 are missing from
-       the GDS. The GDS is not yet fit for tape-out.
+       ``hrdata[24]`` and ``hwdata[30]``. Ten wires on M2 were missing
+       from the GDS of a391020, but the release's GDS has every wire of the
+       database. The GDS is not yet fit for tape-out.
    * - Setup and hold
      - Setup misses by 31.6 ps at SS in func and func_off, on 27 endpoints.
        Fourteen of them are paths from the fill inputs to the fill input
