@@ -315,6 +315,15 @@ did not reach the stage that gives the figure.
      - 0
      - 10,649 after pass 6 (router)
      - \-
+   * - release-1.0
+     - 2d4fee9 (routed design of a391020)
+     - GDS, whole sign-off, hand-off views and release run; SIGNOFF OPEN
+     - -31.6 ps (sign-off, func SS)
+     - -0.310 ns
+     - -7.4 ps (func FF)
+     - 0
+     - 1,130 after pass 15 (router); 52,330 (sign-off rules); 13,712 drc markers
+     - 46.8% final
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

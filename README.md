@@ -12,35 +12,42 @@ the AHB-Lite registers stay on VDD. The block is hardened flat in ASAP7 at
 
 ![Final layout](runs/pictures/vgu_final_a391020.png)
 
-The picture shows the final database of a391020: macro columns at the west
-and east edges, the fenced VDDG region in the middle (green), VDD logic in
-the channels and the north strip (blue), the channel rows in front of the
-macro data pins left empty (pink), and the SRAM clock taps with their
-repeaters (red).
+The picture shows the released layout, whose drawing equals the sixth
+routed run's: macro columns at the west and east edges, the fenced VDDG
+region in the middle (green), VDD logic in the channels and the north strip
+(blue), the channel rows in front of the macro data pins left empty (pink),
+and the SRAM clock taps with their repeaters (red).
 
-The block is not signed off. The latest whole run to GDS and through
-`signoff run` in all three modes ended in SIGNOFF OPEN on commit a391020
-(runs/signoff-sixth-routed.rst). Function, gate-level simulation of the
-final netlist (BIST included), equivalence, structure, crossings,
-placement, grid, power, IR drop and the constraint checks pass; the static
-drop is 1.85% on VDD, 1.17% on VDDG and 2.10% on VSS against 2.4%. Routing,
-DRC, LVS, slack, clock slew and cell slew do not. Detailed routing, capped
-at fifteen passes, left 1,130 violations (1,059 on c9fa98a), 69% of them in
-two tiles where the west column's read data enters the read registers and
-the crossbar's select trees start. Setup misses by 31.6 ps at the slow
-corner on 27 endpoints (fill inputs, and read-register selects into the merge) and hold
-by 7.4 ps at the fast corner on 15; with the tree builder's leaves regrouped
-by position, 22 clock pins have edges slower than 60 ps at TT (221 on
-c9fa98a), the worst at 67.2 ps; and 431 pins exceed the 320 ps slew limit at
-SS, 403 of them on inputs of the crossbar slices. The routing ECO, which repairs
-timing on the extracted route, runs only on a clean route. A register of
-each crossbar select for each bank, or for each side, was tried at placement
-and global route and not taken; moving the existing select registers out of
-the hottest tile cools it in the route estimate but brought 906 hold cells at
-the clock tree stage, and is not in the flow (runs/select-copies-trial.rst). The
-project's own checks pass on the final netlist and database: floorplan and
-scan targets, scan shift, reset, isolation and UPF. The figures below come
-from the commits named in the table; the newest is a391020. The SDC sets no
+## Release 1.0
+
+Release 1.0 is commit 2d4fee9. It was built with `make signoff`, `make
+handoff` and `signoff run signoff/vgu.toml --release`, as
+runs/release-1.0.rst records, and every figure in the table below comes from
+that build unless the table names another run. Later commits change only
+run records, documents and the figures on the pending list.
+
+The block is not signed off. `make signoff` ended in SIGNOFF OPEN and the
+release run in SIGNOFF FAIL, both on the same six checks, which stay open on
+the pending list: routing, DRC, LVS, slack, clock slew and cell slew. Each
+of them has missed its target in three or more different attempts, which
+runs/closure-attempts.rst lists with their figures, so the release went on
+without the release bar. Detailed routing, capped at fifteen passes, leaves
+1,130 violations, 69% of them in two tiles where the west column's read data
+enters the read registers and the crossbar's select trees start, and the
+shorts and DRC markers follow from them. Setup misses by 31.6 ps at the slow
+corner on 27 endpoints (fill inputs, and read-register selects into the
+merge) and hold by 7.4 ps at the fast corner on 15. 22 clock pins have edges
+slower than 60 ps at TT, the worst at 67.2 ps, and 431 pins exceed the
+320 ps slew limit at SS, 403 of them on inputs of the crossbar slices. The
+routing ECO, which repairs timing on the extracted route, runs only on a
+clean route and did not run.
+
+Everything else passes: function, gate-level simulation of the final
+netlist with BIST on all eight macros, equivalence, structure, crossings,
+placement, the grid, power, the static drop (1.85% on VDD, 1.17% on VDDG and
+2.10% on VSS against 2.4%) and the constraint checks. The project's own
+checks pass on the final netlist and database: floorplan and scan targets,
+scan shift through every chain, reset, isolation and UPF. The SDC sets no
 limit on clock-path slew, so the project's clock-pin slew check does not
 apply.
 
@@ -53,28 +60,46 @@ timing, 4 mW per macro) are estimates.
 
 | Target (specification) | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | sign-off on the routed GDS: func setup WNS -31.6 ps at SS (27 endpoints: 14 fill inputs to their input registers, 13 read-register selects to the completion merge), hold WNS -7.4 ps at FF (15 endpoints, 10 of them sorter to scheduler) and -3.3 ps at TT; hold met at SS | signoff-sixth-routed | a391020 | not met |
-| Fabric clock 400 MHz, scan shift 100 MHz | fclk: setup and hold met in every mode at every corner; shift: setup met, hold -7.4 ps at FF on the same clk paths as func | signoff-sixth-routed | a391020 | fclk met; shift hold not met |
-| Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode; `signoff` passes sdc and constrained on the routed design; 14 fill inputs miss setup at SS by up to 31.6 ps; no port path misses hold | signoff-sixth-routed | a391020 | fill input setup not met |
-| Latency at most 9 cycles under the latency condition | 8 cycles on RTL; the bench passes on the final netlist | bench-first-pass, signoff-sixth-routed | c1021e7, a391020 | met |
-| 16 elements per cycle for distinct-bank gathers | 16 | bench-first-pass, signoff-sixth-routed | c1021e7, a391020 | met |
-| About 50,000 cells, `SLOTS` 8 to 16 | 53,202 at synthesis with `SLOTS` = 16 (45,938 logic cells); 55,141 placed in the final database | signoff-sixth-routed | a391020 | `SLOTS` = 16 |
-| Outline 1.5 times as tall as wide, 48% utilization | 170.10 x 255.15 um (1.500), 43,401 um2 against the goal of 43,500, 46.8% final | signoff-sixth-routed | a391020 | met |
-| Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-final` passes on 6_final.odb | signoff-sixth-routed | a391020 | met |
-| Signals on M1 to M7, power on M8 and M9 | signal wires on M2 to M7, straps on M8 and M9; `signoff` passes top_layer and top_supply_layer; 1,130 routing violations left after fifteen passes (1,059 on c9fa98a) | signoff-sixth-routed | a391020 | layers met; routing not clean |
-| SLVT on at most 25% of cells | 248 of 59,710 cells (0.4%) in the final database | signoff-sixth-routed | a391020 | met |
-| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.17%, VSS 2.10% at 96.9 mW, against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*_a391020.png | signoff-sixth-routed | a391020 | met |
-| Isolation check on the final netlist | passes on 6_final.v; the UPF check finds a clamp on `iso_n` on each of the 580 nets that leave VDDG | signoff-sixth-routed | a391020 | met |
-| No control output unknown after reset (own four-state check) | passes on 6_final.v | signoff-sixth-routed | a391020 | met |
-| Memory BIST passes on all eight macros | passes on RTL and on the final netlist (`+test=bist` in gatesim), and a failing macro is reported (BIST bench with a faulty macro) | signoff-sixth-routed | a391020 | met |
-| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | signoff-sixth-routed | a391020 | met; RTL frozen at 1dfda5e |
+| Core clock 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | sign-off on the routed GDS: func setup WNS -31.6 ps at SS (27 endpoints: 14 fill inputs to their input registers, 13 read-register selects to the completion merge), hold WNS -7.4 ps at FF (15 endpoints, 10 of them sorter to scheduler) and -3.3 ps at TT; hold met at SS | release-1.0 | 2d4fee9 | not met |
+| Fabric clock 400 MHz, scan shift 100 MHz | fclk: setup and hold met in every mode at every corner; shift: setup met, hold -7.4 ps at FF on the same clk paths as func | release-1.0 | 2d4fee9 | fclk met; shift hold not met |
+| Input delay 425 ps (requests), 520 ps (fills); output delay 380 ps (results), 1.25 ns (AHB) | in the SDC of every mode; `signoff` passes sdc and constrained on the routed design; 14 fill inputs miss setup at SS by up to 31.6 ps; no port path misses hold | release-1.0 | 2d4fee9 | fill input setup not met |
+| Latency at most 9 cycles under the latency condition | 8 cycles on RTL; the bench passes on the final netlist | bench-first-pass, release-1.0 | c1021e7, 2d4fee9 | met |
+| 16 elements per cycle for distinct-bank gathers | 16 | bench-first-pass, release-1.0 | c1021e7, 2d4fee9 | met |
+| About 50,000 cells, `SLOTS` 8 to 16 | 53,202 at synthesis with `SLOTS` = 16 (45,938 logic cells); 55,141 placed in the final database | release-1.0 | 2d4fee9 | `SLOTS` = 16 |
+| Outline 1.5 times as tall as wide, 48% utilization | 170.10 x 255.15 um (1.500), 43,401 um2 against the goal of 43,500, 46.8% final | release-1.0 | 2d4fee9 | met |
+| Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-final` passes on 6_final.odb | release-1.0 | 2d4fee9 | met |
+| Signals on M1 to M7, power on M8 and M9 | signal wires on M2 to M7, straps on M8 and M9; `signoff` passes top_layer and top_supply_layer; 1,130 routing violations left after fifteen passes in the detailed route of a391020, which the release keeps (1,059 on c9fa98a) | release-1.0 | 2d4fee9 | layers met; routing not clean |
+| SLVT on at most 25% of cells | 248 of 59,710 cells (0.4%) in the final database | release-1.0 | 2d4fee9 | met |
+| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.17%, VSS 2.10% at 96.9 mW, against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*_a391020.png, which the release's maps equal | release-1.0 | 2d4fee9 | met |
+| Isolation check on the final netlist | passes on 6_final.v; the UPF check finds a clamp on `iso_n` on each of the 580 nets that leave VDDG | release-1.0 | 2d4fee9 | met |
+| No control output unknown after reset (own four-state check) | passes on 6_final.v | release-1.0 | 2d4fee9 | met |
+| Memory BIST passes on all eight macros | passes on RTL and on the final netlist (`+test=bist` in gatesim), and a failing macro is reported (BIST bench with a faulty macro) | release-1.0 | 2d4fee9 | met |
+| Mutants caught: 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (with the BIST bench); coverage 100% of lines and branches | release-1.0 | 2d4fee9 | met; RTL frozen at 1dfda5e |
 
-Detailed routing of the whole block took 3 h 52 min on 12 threads and came
+The release keeps the detailed route of the sixth routed run (a391020). It
+took 3 h 52 min on 12 threads and came
 down from 85,178 violations to 1,130 in fifteen passes, the cap that
 flow/route.mk sets so that a run reaches sign-off within a working day; the
 last passes took up to 29 minutes each. The run records in `runs/` give the
 details, and `signoff/pending` lists every check that is not yet met, with
 its figure.
+
+## Hand-off views
+
+`make handoff` writes these views into `build/handoff/` from the final
+database and the sign-off run, and `make handoff-check` times each mode's
+model against the block. doc/integration.rst says how to use them.
+
+| View | Files |
+|---|---|
+| Layout | `vgu.gds`, standard cells merged |
+| Abstract | `vgu.lef`: outline, signal pins on their edges and layers, VDD, VDDG and VSS on the M8 and M9 straps, obstructions on M1 to M7 |
+| Netlist | `vgu.v`, and `vgu_pg.v` with supply connections |
+| Parasitics | `vgu_SS.spef`, `vgu_TT.spef`, `vgu_FF.spef` |
+| Constraints | `vgu_func.sdc`, `vgu_func_off.sdc`, `vgu_shift.sdc` |
+| Timing models | `vgu_MODE_CORNER.lib` for each of the three modes at SS, TT and FF |
+| Power intent | `vgu.upf` |
+| IR maps | `ir/VDD.png`, `ir/VDDG.png`, `ir/VSS.png` and the drop per instance in `ir/*.voltage.csv` |
 
 ## Repository
 
