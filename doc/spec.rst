@@ -1098,11 +1098,15 @@ regrouped clock leaves, a391020 left 1,130. The residue lies where the west
 column's read data enters the read registers (69% in two tiles at x 60 to
 70 um, y 50 to 70 um on a391020), and the hottest tile also holds the
 ``word_select`` registers and the roots of the crossbar's select trees.
+Moving those registers to the middle of their slices (b75e7be) left twice
+as many violations after six passes, and the move was taken back.
 
 After routing, a391020 misses setup by 31.6 ps at the slow corner on 27
 endpoints (fill inputs and read-data paths into the merge register) and hold
 by 7.4 ps at the fast corner on 15 endpoints. The sustained run's fill-free
 window draws 96.9 mW, and the static drop is 1.85% on VDD, 1.17% on VDDG and
 2.10% on VSS. The final database holds 55,141 placed cells at 46.8%
-utilization. These figures come from the run records signoff-fourth-routed,
-signoff-fifth-routed and signoff-sixth-routed in the runs folder.
+utilization. Release 1.0 (2d4fee9) keeps the routed design of a391020 and
+gives the same figures. These figures come from the run records
+signoff-fourth-routed, signoff-fifth-routed, signoff-sixth-routed,
+select-move-routed and release-1.0 in the runs folder.
