@@ -324,6 +324,15 @@ did not reach the stage that gives the figure.
      - 0
      - 1,130 after pass 15 (router); 52,330 (sign-off rules); 13,712 drc markers
      - 46.8% final
+   * - route-eco-trial
+     - 2d4fee9's routed database, steps run by hand
+     - ECO setup repair, stopped (RSZ-0074)
+     - -26.3 ps (extracted, before repair)
+     - \-
+     - -16.6 ps (extracted, before repair)
+     - \-
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

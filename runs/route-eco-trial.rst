@@ -1,0 +1,54 @@
+Routing ECO on the released route, trial
+========================================
+
+The flow's routing ECO (``flow/route_eco.tcl``) runs only when detailed
+routing ends clean, because rerouting over a residue of about 1,100
+violations takes as long as a routing pass of 20 to 30 minutes. This trial
+ran the same steps on the release's routed database (2d4fee9, the route of
+a391020) with the residue left in place, to see what the ECO would gain and
+what it would cost: extraction at the flow's rules, timing repair with the
+hold cells, the region's buffers pulled into the fence, legalisation, the
+wires of every changed cell's nets dropped, an incremental global route, and
+detailed routing capped at two passes. It ran as Tcl in an OpenROAD session
+opened on ``5_2_route.odb`` with the flow's settings (``open_5_2_route`` of
+the ORFS Makefile), not as a flow stage, and nothing of it is in the
+repository.
+
+Extraction read the same slack that the ECO stage of the sixth routed run
+printed before it stopped (setup -26.3 ps, hold -16.6 ps,
+runs/signoff-sixth-routed.rst).
+Setup repair then stopped in each of four attempts on the same net::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_gated/u_xbar/place10855/Y' and net 'u_gated/u_xbar/net10850' at grid (110865, 60705): found route to 9 pins, expected 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - the steps of ``flow/route_eco.tcl``
+     - RSZ-0074 during setup repair
+   * - 2
+     - placement estimates for the nets that repair changes
+       (``estimate_parasitics -placement`` before the extraction)
+     - RSZ-0074 at the same net
+   * - 3
+     - as 2, and a full global route after the repair in place of the
+       incremental one
+     - RSZ-0074 at the same net
+   * - 4
+     - as 2, and setup moves without buffering (unbuffer, size up, pin
+       swap, clone)
+     - RSZ-0074 at the same net
+
+The net is a crossbar select net from a repair buffer to ten AO22 inputs in
+two slices, and the global route stored with it reaches nine of them. Why the
+stored route misses a load was not found. The flow's own ECO runs in the
+detailed route's session, which holds the guides that global routing wrote,
+and it has never been reached, so whether it meets the same error is not
+known. No detailed route ran, and the slack after an ECO is not known.
+
+Next: find the load that the stored route of ``net10850`` misses, and run the
+ECO on a residue as a stage of its own once repair gets through.
