@@ -44,11 +44,17 @@ Setup repair then stopped in each of four attempts on the same net::
      - RSZ-0074 at the same net
 
 The net is a crossbar select net from a repair buffer to ten AO22 inputs in
-two slices, and the global route stored with it reaches nine of them. Why the
-stored route misses a load was not found. The flow's own ECO runs in the
+two slices. Of its ten load pins, one
+(``u_gated/u_xbar/g_bank[2].g_half[1].u_slice/_5595_/B1`` at 107.936,
+63.293 um) lies in no guide of the net, while every other pin lies in a guide
+on M1 to M3. The cell was probably placed again after the net's last global
+route, since the global routing step ends with a legalisation followed by an
+incremental route, but this was not traced. The detailed route connects the
+pin (sign-off finds no open net), so only repair on the stored route fails. The flow's own ECO runs in the
 detailed route's session, which holds the guides that global routing wrote,
 and it has never been reached, so whether it meets the same error is not
 known. No detailed route ran, and the slack after an ECO is not known.
 
-Next: find the load that the stored route of ``net10850`` misses, and run the
-ECO on a residue as a stage of its own once repair gets through.
+Next: find which step moves the cell after the net's last global route,
+route every net whose pins moved, and run the ECO on a residue as a stage of
+its own once repair gets through.
