@@ -17,7 +17,9 @@ repository.
 Extraction read the same slack that the ECO stage of the sixth routed run
 printed before it stopped (setup -26.3 ps, hold -16.6 ps,
 runs/signoff-sixth-routed.rst).
-Setup repair then stopped in each of four attempts on the same net::
+
+Setup repair then stopped in each of the first four attempts on the same
+net::
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_gated/u_xbar/place10855/Y' and net 'u_gated/u_xbar/net10850' at grid (110865, 60705): found route to 9 pins, expected 10
 
@@ -42,6 +44,15 @@ Setup repair then stopped in each of four attempts on the same net::
      - as 2, and setup moves without buffering (unbuffer, size up, pin
        swap, clone)
      - RSZ-0074 at the same net
+   * - 5
+     - as 2, and a full global route before the repair, so that every
+       stored route reaches its pins
+     - repair passed (RSZ-0051: 59 cells resized; RSZ-0032: 3 hold
+       cells); the incremental
+       global route took about 30 minutes on one thread and dropped the
+       non-default rule of ``clknet_0_region_clk_regs`` (GRT-0273);
+       detailed routing then counted 1,265,412 violations 30% into its
+       first pass and was stopped
 
 The net is a crossbar select net from a repair buffer to ten AO22 inputs in
 two slices. Of its ten load pins, one
@@ -53,7 +64,10 @@ incremental route, but this was not traced. The detailed route connects the
 pin (sign-off finds no open net), so only repair on the stored route fails. The flow's own ECO runs in the
 detailed route's session, which holds the guides that global routing wrote,
 and it has never been reached, so whether it meets the same error is not
-known. No detailed route ran, and the slack after an ECO is not known.
+known. In the fifth attempt the fresh global route gave every net new
+guides, and the detailed router then treated the whole block rather than the
+changed nets, so that attempt is no way to an ECO either. No detailed route
+finished, and the slack after an ECO is not known.
 
 Next: find which step moves the cell after the net's last global route,
 route every net whose pins moved, and run the ECO on a residue as a stage of
