@@ -326,7 +326,7 @@ did not reach the stage that gives the figure.
      - 46.8% final
    * - route-eco-trial
      - 2d4fee9's routed database, steps run by hand
-     - ECO setup repair, stopped (RSZ-0074)
+     - ECO, stopped in setup repair (RSZ-0074) four times and in the first detailed route pass once
      - -26.3 ps (extracted, before repair)
      - \-
      - -16.6 ps (extracted, before repair)

@@ -40,7 +40,9 @@ merge) and hold by 7.4 ps at the fast corner on 15. 22 clock pins have edges
 slower than 60 ps at TT, the worst at 67.2 ps, and 431 pins exceed the
 320 ps slew limit at SS, 403 of them on inputs of the crossbar slices. The
 routing ECO, which repairs timing on the extracted route, runs only on a
-clean route and did not run.
+clean route and did not run. Tried by hand on the released route, its
+setup repair stopped on a net whose stored global route misses a load
+(runs/route-eco-trial.rst).
 
 Everything else passes: function, gate-level simulation of the final
 netlist with BIST on all eight macros, equivalence, structure, crossings,
