@@ -324,7 +324,8 @@ Clock insertion delay
 
 .. note::
 
-   Figures from run a391020 (final database ``6_final.odb`` of that run).
+   Figures from run a391020 (final database ``6_final.odb`` of that run),
+   as ``make insertion-delay`` reports them, and the same on release 1.0.
    They were measured with OpenROAD on that database with propagated clocks
    and the parasitics that sign-off extracted from it, at each corner's
    Liberty, with ``test_mode`` and ``scan_en`` at 0, the ``clk`` and ``fclk``
@@ -513,9 +514,9 @@ Hand-off views
 
 The netlists are flat, and instance names keep the ``u_gated/`` prefix of
 the RTL hierarchy, but that prefix does not decide a cell's domain. In run
-a391020, 40 buffers named under ``u_gated/`` sit on VDD outside the region,
-where they drive inputs of the region, and 614 clock, repair and hold buffers
-and inverters on VDDG are not named under it. Take a cell's domain from its
+a391020, 40 cells named under ``u_gated/`` sit on VDD outside the region,
+and 614 cells on VDDG are not named under it (``make upf-check`` counts
+them). Take a cell's domain from its
 supply pins in ``vgu_pg.v``.
 
 Power intent

@@ -55,7 +55,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-final synth-units constraints-check placed-timing layout-image route-estimate flow-force clock-report
+.PHONY: synth floorplan place cts grt route final check-floorplan check-final synth-units constraints-check placed-timing layout-image route-estimate flow-force clock-report insertion-delay
 
 flow-force:
 
@@ -179,6 +179,20 @@ clock-report: $(CLOCK_DATABASE)
 	    VGU_PORT_SKEW_LIMIT=47 \
 	    VGU_RC_FILE="$(call flow_setting,SET_RC_TCL)" $(FLOW_OPENROAD) scripts/clock_report.tcl \
 	    | grep -v 'STA-1111\|STA-1212' | tee $(FLOW_WORK)/clock_report_$$corner.txt | grep -v '^\[' || exit 1; \
+	done
+
+# Report the clock insertion delay by register group on the final database at SS, TT and FF, with the
+# parasitics that a sign-off run extracted and its copies of the libraries where it made them (it drops the
+# conditions on the clock gates' arcs); IDEAL=1 drops the clock pins' driving cell
+INSERTION_SIGNOFF ?= build/signoff/vgu
+insertion-delay: $(FINAL_ODB)
+	@set -o pipefail; for corner in SS TT FF; do \
+	  case $$corner in SS) libs=WC_NLDM_LIB_FILES ;; TT) libs=TC_NLDM_LIB_FILES ;; FF) libs=BC_NLDM_LIB_FILES ;; esac; \
+	  libs="$$(for lib in $$($(ORFS) print-$$libs | sed -n 's/^[A-Z_]*: //p') $(call flow_setting,ADDITIONAL_LIBS); do \
+	    if [ -f $(INSERTION_SIGNOFF)/liberty$$lib ]; then echo $(INSERTION_SIGNOFF)/liberty$$lib; else echo $$lib; fi; done)"; \
+	  VGU_DATABASE=$(FINAL_ODB) VGU_SPEF=$(INSERTION_SIGNOFF)/parasitics/$$corner.spef VGU_SDC_FILE=constraints/vgu_func.sdc \
+	    VGU_CORNER=$$corner VGU_LIBS="$$libs" VGU_IDEAL=$(if $(IDEAL),1,0) $(FLOW_OPENROAD) scripts/insertion_delay.tcl \
+	    | grep '^insertion_delay\|Error' || exit 1; \
 	done
 
 # Hold the placed database and the settings to the floorplan and scan targets

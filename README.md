@@ -142,6 +142,7 @@ the block off.
 | `make ir-maps` | draws the static drop of each supply from a sign-off run |
 | `make placed-timing`, `make layout-image`, `make route-estimate` | timing of the placed design at each corner, the layout picture, and a short global route estimate of congestion |
 | `make clock-report` | clock arrivals by register group and hold buffers by path group on a database after the tree (`CLOCK_DATABASE=path`), at SS and FF |
+| `make insertion-delay` | clock insertion delay by register group on the final database at SS, TT and FF with a sign-off run's parasitics, and each SRAM's clock lead over its address and control registers (`IDEAL=1` for an ideal edge at the clock pins) |
 | `make signoff` | builds to GDS, then runs `signoff run signoff/vgu.toml` and the project's own checks on the final design: bumps, final floorplan check, scan shift, reset and isolation checks, the UPF check, IR maps (`RECORD=1` renews `runs/signoff.csv`) |
 | `make upf-check` | holds `upf/vgu.upf` to the final database and netlist, and requires a copy with a wrong clamp enable to fail |
 | `make handoff`, `make handoff-check` | write the hand-off views into `build/handoff/` from the final database and the sign-off run, and time each mode's Liberty model at SS and FF against the block's own port timing |
