@@ -18,23 +18,7 @@ if {[info exists ::env(VGU_SPEF)] && $::env(VGU_SPEF) ne ""} {
 set block [ord::get_db_block]
 puts "clock_report: [file tail $::env(VGU_DATABASE)], $::env(VGU_CORNER) corner, $parasitics"
 
-# Return min, mean, max and the largest distance from the mean of a list
-proc spread {values} {
-  if {![llength $values]} {
-    error "clock_report: empty group"
-  }
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  set mean [expr {$total / [llength $values]}]
-  set sorted [lsort -real $values]
-  set far 0.0
-  foreach value $values {
-    set far [expr {max($far, abs($value - $mean))}]
-  }
-  return [list [lindex $sorted 0] $mean [lindex $sorted end] $far]
-}
+source [file join [file dirname [info script]] arrival_spread.tcl]
 
 # Return the clock arrival at each register clock pin of a list of instances
 proc clock_arrivals {insts} {

@@ -41,6 +41,7 @@ if {$ideal} {
   set_input_transition 0 [get_ports {clk fclk}]
 }
 unset_timing_derate
+source [file join [file dirname [info script]] arrival_spread.tcl]
 set block [ord::get_db_block]
 puts "insertion_delay: [file tail $::env(VGU_DATABASE)], $::env(VGU_CORNER) corner, [file tail $::env(VGU_SPEF)],\
   [expr {$ideal ? "ideal edge at the clock pins" : "clock pins driven as the SDC sets"}]"
@@ -52,18 +53,6 @@ proc supply_of {inst} {
     }
   }
   error "insertion_delay: [$inst getName] has no supply connection"
-}
-
-proc spread {values} {
-  if {![llength $values]} {
-    error "insertion_delay: empty group"
-  }
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  set sorted [lsort -real $values]
-  return [list [llength $values] [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]]
 }
 
 proc clock_arrival {cell} {
@@ -94,7 +83,9 @@ foreach inst $macros {
   dict lappend groups "sram clk" [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
 }
 foreach key [lsort [dict keys $groups]] {
-  lassign [spread [dict get $groups $key]] count low mean high
+  set values [dict get $groups $key]
+  lassign [spread $values] low mean high
+  set count [llength $values]
   puts [format "insertion_delay: %-10s %5d pins, min %6.1f, mean %6.1f, max %6.1f ps" $key $count $low $mean $high]
 }
 
@@ -113,7 +104,8 @@ foreach inst $macros {
     }
   }
   set clock [get_property [get_pins $name/clk] arrival_max_rise]
-  lassign [spread $arrivals] count low mean high
+  lassign [spread $arrivals] low mean high
+  set count [llength $arrivals]
   puts [format "insertion_delay: %s clock %.1f ps, %d address and control flip-flops at %.1f ps, lead %.1f ps" \
     $name $clock $count $mean [expr {$mean - $clock}]]
 }
