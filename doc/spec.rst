@@ -127,7 +127,7 @@ Edges are counted from the ``clk`` edge at which ``req_valid`` and
      - Region, at the macro pin edges
    * - 5
      - Crossbar and merge register
-     - Region, between the lower and upper pin heights
+     - Region, mostly in the north part beside the completion register
    * - 6
      - Completion register (data, remaining mask, fault, fault index, tag,
        valid)

@@ -71,27 +71,3 @@ if {$placed == 0 || $placed != $ports} {
   utl::error FLW 962 "place: found $placed fill input registers for $ports fill_data ports"
 }
 puts "place: $placed fill input registers beside their pins in the west channel"
-
-# Spread the merge register over the height between the lower and upper read-data pin heights, keeping the
-# order in which global placement left its bits. Global placement drew it up to the completion register in the
-# region's north part (median y 207.6 um on f333a56), which lengthens the crossbar's join into it, the binding
-# path, by some 100 um.
-set merge_flops {}
-foreach inst [$block getInsts] {
-  if {[string first "u_gated/u_complete/merge\\\[" [$inst getName]] == 0 && [string match *DF* [[$inst getMaster] getName]]} {
-    lappend merge_flops $inst
-  }
-}
-if {![llength $merge_flops]} {
-  utl::error FLW 963 "place: no merge register of u_gated/u_complete found"
-}
-set lower_y [dbu [expr {$core_ly + $sram_height}]]
-set upper_y [dbu [expr {$core_ly + 3 * $sram_height}]]
-set ys [lmap inst $merge_flops {lindex [$inst getLocation] 1}]
-set low [tcl::mathfunc::min {*}$ys]
-set span [expr {max([tcl::mathfunc::max {*}$ys] - $low, 1)}]
-foreach inst $merge_flops {
-  lassign [$inst getLocation] x y
-  $inst setLocation $x [expr {$lower_y + round(double($y - $low) / $span * ($upper_y - $lower_y))}]
-}
-puts [format "place: %d merge register bits spread from y %.1f to %.1f um" [llength $merge_flops] [um $lower_y] [um $upper_y]]

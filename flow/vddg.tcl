@@ -145,10 +145,12 @@ proc vddg_adopt_clock_buffers {label} {
   puts "$label: $adopted clock buffers and dummy loads of the region's branch joined the fence"
 }
 
-# Add to the fence every buffer that repair put on a net driven from it and that legalisation left outside, and
-# move each to the nearest point just inside the region's edge, where the next legalisation places it. Taken
-# into the fence where global placement had left them, beside the bank scheduler's dense cells, they left the
-# legaliser no place for those cells.
+# Add to the fence every buffer that repair put on a net driven from it. Move each that lies outside the region,
+# where legalisation left it, to the mean position of the cells that it connects (its driver and its loads),
+# kept just inside the region's edge, where the next legalisation places it. Taken into the fence where global
+# placement had left them, beside the bank scheduler's dense cells, they left the legaliser no place for those
+# cells. Moved to the nearest point of the edge instead, 4,894 of them on 47dc43b stood on the region's rim, and
+# the crossbar's joins ran out to them and back (up to 44 um on the worst merge path).
 proc vddg_pull_in_buffers {label} {
   set block [ord::get_db_block]
   set group [$block findGroup vddg]
@@ -170,9 +172,12 @@ proc vddg_pull_in_buffers {label} {
         if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq $group} {
           $group addInst $inst
           set box [$inst getBBox]
-          set x [expr {min(max([$box xMin], [$region xMin] + $margin), [$region xMax] - $margin - [$box getDX])}]
-          set y [expr {min(max([$box yMin], [$region yMin] + $margin), [$region yMax] - $margin - [$box getDY])}]
-          $inst setLocation $x $y
+          if {[$box xMin] < [$region xMin] || [$box xMax] > [$region xMax] || [$box yMin] < [$region yMin] || [$box yMax] > [$region yMax]} {
+            lassign [vddg_connected_centre $inst] x y
+            set x [expr {min(max($x - [$box getDX] / 2, [$region xMin] + $margin), [$region xMax] - $margin - [$box getDX])}]
+            set y [expr {min(max($y - [$box getDY] / 2, [$region yMin] + $margin), [$region yMax] - $margin - [$box getDY])}]
+            $inst setLocation $x $y
+          }
           incr pulled
           set changed 1
           break
@@ -181,5 +186,32 @@ proc vddg_pull_in_buffers {label} {
     }
   }
   puts "$label: $pulled buffers driven from the region joined the fence and were moved into it"
+}
+
+# Return the mean centre of the cells on an instance's nets, or its own centre if it connects to no other cell
+proc vddg_connected_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [[$other getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
