@@ -293,9 +293,11 @@ proc route_eco_pins_without_access {} {
   return [dict keys $pins]
 }
 
-# Route the changes. The router can stop with DRT-1231 on pins of nets that were not touched: drop those nets'
-# wires too and route again, at most three times
-global_route -end_incremental
+# Route the changes. The incremental route gets no congestion iterations: with the default 50 it ripped up and
+# left without wires about 5,200 nets that the ECO had not changed, which the detailed router then routed again.
+# The router can stop with DRT-1231 on pins of nets that were not touched: drop those nets' wires too and route
+# again, at most three times
+global_route -end_incremental -congestion_iterations 0 -allow_congestion
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

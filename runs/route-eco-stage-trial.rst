@@ -194,3 +194,24 @@ last ``global_route`` would make them match the detailed router's access
 points. The flow does so from b004fd8 (``flow/route_global_post.tcl``); the
 first routed run with it will show whether the ECO's segment step then finds
 no pin beside its route. The ECO stage has still not run end to end.
+
+Incremental route without congestion iterations
+-----------------------------------------------
+
+The incremental route of the changes had run with the router's default of
+50 congestion iterations, and the unchanged nets that it left without wires
+are those that its rip-up took in. With ``global_route -end_incremental
+-congestion_iterations 0 -allow_congestion`` in the stage script (the
+comment above it was added after the run), ``make route-eco-trial THREADS=4
+ROUTE_ECO_PASSES=2`` on the same release database repeated the repair and
+legalisation exactly and then gave::
+
+   route_eco: 865 nets to route again, wires of 694 of them dropped (2 s, peak memory 4.3 GB)
+   route_eco: changed nets routed globally, 868 nets without wires for the detailed route (2276 s, peak memory 4.4 GB)
+
+So the detailed route now gets the changed nets and three more, against
+6,089 before. The incremental route itself still took 38 minutes on one
+thread, so the congestion iterations were not what made it slow, and what
+does was not found. The trial was stopped there, before its detailed route,
+to leave the memory to a full detailed route running beside it. The stage
+has still not run end to end.
