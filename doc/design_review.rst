@@ -250,12 +250,18 @@ whether each one passed.
        then grows by about 94 um, some 61 ps on the binding path, which had
        70 ps of budget left.
      - Serious
-     - The merge register is spread between the lower and upper read-data
-       pin heights after global placement, in the order that global
-       placement gave its bits. Only the completion register sits in the
-       north part.
-     - The next routed run's placement (merge register between 46.8 and
-       140.4 um) and sign-off's setup on the read-register to merge paths
+     - The length came from repair buffers, not from the register's height.
+       Buffers that legalisation carried out of the fence were taken back
+       at the nearest point of the region's edge, and the joins ran out to
+       them and back. They now go to the mean position of the cells that
+       they connect. Spreading the merge register between the read heights
+       (d8ec5c0) left its input gates in the north part and made the worst
+       path -103.0 ps at the global route, so it was taken back. The global
+       route of b8ec91a, with the register in the north part again, ends at
+       -6.9 ps setup on one fill endpoint, and the merge paths meet by 9.1 ps
+       (runs/region-buffers-grt.rst).
+     - Sign-off's setup on the read-register to merge paths in the routed
+       run of b8ec91a
    * - DR-21
      - With the request and result pins on the die's west and east edges
        above the columns, every rail there ended in a stack about 0.3 um from
@@ -280,9 +286,11 @@ whether each one passed.
        when the channels were 12 um wide.
      - Serious
      - Moving the fill's valid, bank, row and ready pins to the west
-       column's top made global placement diverge (GPL-0305) at 4, 12 and
-       15 threads, so they keep their place in name order (``fill_bank``
-       at the column's foot, the others at its top). Open.
+       column's top makes global placement's routability mode inflate the
+       region's cells by 61% and diverge (GPL-0305), also without the other
+       grid changes of d8ec5c0 (build t33 in runs/region-buffers-grt.rst), so
+       they keep their place in name order (``fill_bank`` at the column's
+       foot, the others at its top). Open.
      - Sign-off's setup on the fill control paths into the scheduler in the
        next routed run
    * - DR-23
@@ -321,8 +329,10 @@ whether each one passed.
        one of them, and VSS had only about 1.7 mV of margin.
      - Minor
      - VSS channel rails kept their end stacks in d8ec5c0, but global
-       placement diverged on that grid, and the rule was taken back
-       (47dc43b). Open.
+       placement's routability mode then inflated the region's cells by 38%
+       and diverged (GPL-0307), with that rule alone as well (build t32 in
+       runs/region-buffers-grt.rst), so the rule was taken back. Open until
+       the drop is measured.
      - Sign-off's ir check on the next routed run
    * - DR-27
      - A straight M6 track through the region's edge must miss the pads of

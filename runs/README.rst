@@ -369,6 +369,15 @@ did not reach the stage that gives the figure.
      - \-
      - 128,381 at 90% of the first pass (router), stopped
      - \-
+   * - region-buffers-grt
+     - b8ec91a (t30; variants t29, t31 to t34 on 47dc43b)
+     - global route; two grid rules and the fill control pins each make global placement diverge
+     - -6.9 ps (global route, all corners)
+     - -0.007 ns
+     - -7.7 ps (global route)
+     - 0
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
