@@ -70,7 +70,7 @@ routed.
 - The flow times and repairs at the typical corner too (7932d97).
 - The region reaches 50 um above the columns' top, the request and result
   pins lie above the columns, the fill input registers sit at their pins,
-  the merge register is kept between the read heights, and the grid's added
+  and the grid's added
   stacks carry pdngen's fill boxes, keep clear of the port pins and no
   longer wall the region's edges with stacks of both nets on every rail
   (f333a56 to 47dc43b). The change was reviewed (doc/design_review.rst,
@@ -79,8 +79,16 @@ routed.
   wiring-budget``). Its first global route, and the placement trouble that
   followed the review fixes, are in runs/region-north-grt.rst. Placement
   runs at a fixed 4 threads.
-- The routing ECO's repair no longer stops on stale global routes, but the
-  stage has still not run end to end (runs/route-eco-stage-trial.rst).
+- Repair buffers that legalisation carries out of the region go back in at
+  the mean position of the cells that they connect, not at the region's
+  edge, and the merge register stays where global placement puts it
+  (b8ec91a). Its global route has no overflow and misses setup by 6.9 ps and
+  hold by 7.7 ps on one endpoint each, against -103.0 ps on 651 setup
+  endpoints in the first repair round of 47dc43b
+  (runs/region-buffers-grt.rst).
+- The routing ECO's repair no longer stops on stale global routes, and its
+  incremental route now takes in only the changed nets, but the stage has
+  still not run end to end (runs/route-eco-stage-trial.rst).
 
 ## Targets and results
 
