@@ -61,9 +61,16 @@ proc clear_of_pins {pins x y rail_lx rail_ux} {
   utl::error FLW 947 "pdn: no place for a stack within 5 um of [um $x] [um $y] clear of the port pins"
 }
 
-# Tell whether a rail outside the region ends at x beside the region's west or east edge
+# Tell whether a rail's end at x needs no stack: the end of a rail outside the region beside the region's west or
+# east edge, or any rail's end at the core's west or east edge, where the request and result pins lie above the
+# columns. Those core-edge stacks stood 0.3 um from the edge on every rail and left 171 of 1,060 M6 tracks free
+# in front of the result pins (make wiring-budget on the global route of b8ec91a). Global placement is unchanged
+# by them, unlike the VSS channel-end stacks, with which it diverged.
 proc faces_region {lx ux x} {
-  global region_lx region_ux
+  global region_lx region_ux core_lx core_ux
+  if {abs($x - [dbu $core_lx]) < [dbu 1.0] || abs($x - [dbu $core_ux]) < [dbu 1.0]} {
+    return 1
+  }
   set region_west [dbu $region_lx]
   set region_east [dbu $region_ux]
   if {$lx >= $region_west && $ux <= $region_east} {

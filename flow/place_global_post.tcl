@@ -71,3 +71,17 @@ if {$placed == 0 || $placed != $ports} {
   utl::error FLW 962 "place: found $placed fill input registers for $ports fill_data ports"
 }
 puts "place: $placed fill input registers beside their pins in the west channel"
+
+# Buffer test_mode beside its pin. buffer_ports leaves it out, since the flow's constraints hold it by case
+# analysis, and unbuffered its 120 um net to the reset synchronisers and the power controller reached 426 ps of
+# slew at the global route of b8ec91a, against the limit of 320 ps. Repair then serves the buffer's net.
+set bterm [$block findBTerm test_mode]
+if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+  utl::error FLW 964 "place: no test_mode port with a net"
+}
+set pin [$bterm getBBox]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [dbu $core_lx]), [dbu $core_ux] - [dbu 2.0])}]
+set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [dbu $core_ly]), [dbu $core_uy] - [dbu 2.0])}]
+insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list [um $x] [um $y]] \
+  -buffer_name test_mode_buffer
+puts [format "place: test_mode buffered at %.1f %.1f um" [um $x] [um $y]]
