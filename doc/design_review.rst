@@ -271,10 +271,12 @@ whether each one passed.
      - Serious
      - Every stack that the grid script adds keeps 0.25 um from every port
        pin, and the result pins stand 0.126 um apart, one track each. Rails
-       that reach the core's west or east edge got no end stack in d8ec5c0,
-       but global placement diverged on that grid, and the rule was taken
-       back (47dc43b). Open: the wiring budget of f333a56 finds M6 beside
-       the core's east edge above the column at 114.6%.
+       that reach the core's west or east edge get no end stack. In d8ec5c0
+       this came with two other changes, and global placement diverged; run
+       alone it leaves global placement unchanged (build t31 in
+       runs/region-buffers-grt.rst), so it is back. The wiring budget of
+       b8ec91a, without it, finds M6 beside the core's east edge above the
+       column at 110.5%, with 889 of 1,060 tracks blocked.
      - The next routed run's routing check at the west and east edges
        above the columns, and ``make wiring-budget``, which cuts beside both
        edges above the columns

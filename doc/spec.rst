@@ -1287,3 +1287,10 @@ pins above them, the first global route (f333a56) has no overflow but misses
 setup by 44.7 ps and hold by 14.9 ps on the merge register, which global
 placement had drawn to the north part. These come from the records
 route-patches-kept, grid-stack-faults and region-north-grt.
+
+The misses came from repair buffers that were taken back into the fence at
+its edge, not from the merge register's height. With each such buffer at the
+mean position of the cells that it connects, the global route of b8ec91a has
+no overflow and misses setup by 6.9 ps and hold by 7.7 ps on one endpoint
+each, and the region's west and east edges use 26.6% and 22.5% of their free
+M6 tracks (record region-buffers-grt).
