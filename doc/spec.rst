@@ -675,6 +675,15 @@ The floorplan and grid were changed where the budget points:
   goes. The drop that this costs is derived under Power grid derivation.
 * Each fill input register sits at its pin's height in the west channel, so
   the fill bus starts at the column's edge instead of in the north strip.
+* Rails that reach the core's west or east edge above the columns get no end
+  stack, so the request and result pins face free M6 tracks.
+* Repair buffers that legalisation carries out of the region go back in at
+  the mean position of the cells that they connect. Taken back at the
+  region's edge, they had drawn the crossing wires to the edge and back.
+
+The global route of df01dfb, with all of these, uses 26.7% and 23.0% of the
+free M6 tracks at the region's west and east edges and 16.7% in front of the
+result pins, and no cut is over 70% (record region-buffers-grt).
 
 Pair flipping stays: without it each macro's read group has its own height,
 but the lower and upper joins of each slot bit would then run 47 um up the

@@ -370,7 +370,16 @@ did not reach the stage that gives the figure.
      - 128,381 at 90% of the first pass (router), stopped
      - \-
    * - region-buffers-grt
-     - b8ec91a (t30; variants t29, t31 to t34 on 47dc43b)
+     - df01dfb (t34)
+     - global route; no cut over 70% of its tracks
+     - -8.6 ps (global route, all corners)
+     - -0.016 ns
+     - +0.6 ps (global route)
+     - 0
+     - \-
+     - \-
+   * - region-buffers-grt
+     - b8ec91a (t30; variants t29, t31 to t33 on 47dc43b)
      - global route; two grid rules and the fill control pins each make global placement diverge
      - -6.9 ps (global route, all corners)
      - -0.007 ns

@@ -61,9 +61,9 @@ placement at its fixed 4 threads and the rest at 4 (3 for the last one).
        column's top
      - global placement diverged: routability inflation 61.25%, then
        GPL-0305
-   * - t34
-     - b8ec91a with t31's grid rule
-     - see below
+   * - t34 (df01dfb)
+     - b8ec91a with t31's grid rule and a buffer on ``test_mode``
+     - global route as below
 
 So of d8ec5c0's three changes, the VSS channel-end stacks and the fill
 control pins each make global placement's routability mode inflate the
@@ -138,5 +138,31 @@ The placed design of b8ec91a (``make layout-image`` on the placed database):
 the fence's cells (green) fill the region without the rim of buffers along
 its edges.
 
-Detailed routing of the same build started from this global route at 12
-threads; its outcome is in the record of the next routed run.
+Global route of df01dfb
+-----------------------
+
+df01dfb adds the core-edge rule of t31 and a buffer beside the
+``test_mode`` pin, whose net the placement's port buffering leaves out
+because the flow's constraints hold it by case analysis; on b8ec91a's global
+route that net reached 426 ps of slew at ten reset synchroniser and power
+controller pins, against the limit of 320 ps. ``make grt THREADS=3`` in t34,
+placement at its 4 threads, gave the same global placement again::
+
+   global_route: after round 1, setup -5.5 ps, hold -5.7 ps
+   worst slack max -8.64
+   worst slack min 0.62
+   tns max -15.65
+
+Overflow is 0 on every layer, the last legalisation moved no cell more than
+32.2 um (280.2 um in all), and ``make wiring-budget`` finds no cut over 70%::
+
+   V169290  M6       1060       0    1060     177    16.7%
+   wiring_budget: 0 layers of cuts and their parts over 70% use
+
+The cut in front of the result pins, at 110.5% on b8ec91a, is at 16.7% with
+no track blocked. ``scripts/route_usage.tcl`` finds 39 of 442 tiles over
+0.85 on some layer, the worst 0.95 on M4 in the west channel at (30, 140) um
+and on M5 over the west column's top at (20, 170) um. So df01dfb meets the
+global route's targets (overflow 0, setup within 2% of the period, hold met,
+few cells moved by the last legalisation) except for those 39 tiles, which
+lie in the west channel and the region's western half.
