@@ -387,6 +387,15 @@ did not reach the stage that gives the figure.
      - 0
      - \-
      - \-
+   * - region-buffers-routed
+     - b8ec91a (t30)
+     - sign-off: 20 passed, ir and lvs failed (lvs clean, its pending row removed), five open; 9 router violations
+     - +3.6 ps (sign-off, SS)
+     - 0
+     - -17.0 ps (sign-off, FF; one fill input)
+     - 0
+     - 4
+     - 47.1%
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

@@ -1,8 +1,10 @@
 Attempts on the open sign-off classes
 =====================================
 
-Six sign-off classes have stayed open through every routed run: routing,
-drc, lvs, slack, clocks and electrical. A target that three different,
+Six sign-off classes stayed open through every routed run up to release
+1.0: routing, drc, lvs, slack, clocks and electrical. The first routed run
+of the region above the columns (region-buffers-routed, b8ec91a) met lvs
+and failed ir, whose drop had passed before. A target that three different,
 well-founded attempts have missed may stand on the pending list with its
 best figure and its cause, and the hand-off and the release then go on from
 the best routed database. This record lists, for each class, the routed runs
@@ -176,7 +178,20 @@ and shorts.
      - rail-end stacks of both nets at the region's edges and before the
        result pins (fixed with the grid change of 0c56999 and d8ec5c0)
 
-Best figure: 1,059 router violations after pass 15, 52,590 sign-off rule
+   * - region-buffers-routed
+     - b8ec91a
+     - the region 50 um above the columns, the grid's added stacks with
+       pdngen's fill boxes and without rail-end stacks at the region's
+       edges (0c56999), repair buffers taken into the fence at the mean of
+       their cells instead of at its edge
+     - 9 after pass 13 (router); 9 sign-off rules, no short
+     - all nine are Rect Only on M4 at short double-width pieces of three
+       clock trunk nets (the trunk's rule doubles width only on M5 to M7
+       from a later commit)
+
+Best figure: 9 router violations after fourteen passes, 9 sign-off rule
+violations and no short, on region-buffers-routed (b8ec91a). Before it,
+1,059 router violations after pass 15, 52,590 sign-off rule
 violations and 302 shorts, on signoff-fifth-routed (c9fa98a). The sign-off
 rule counts up to release-1.0 include the lost patches; with them kept, the
 route of a391020 counts 1,124 (route-patches-kept). The lowest
@@ -265,7 +280,16 @@ Figure: drc markers on the 94 sampled windows of 468.
      - the bends are the grid's added stacks, which lacked the fill boxes
        of pdngen's stacks (fixed in 0c56999, not yet routed)
 
-Best figure: 7,147 markers on route-patches-kept (f31bfaf, the route of
+   * - region-buffers-routed
+     - b8ec91a
+     - the grid's added stacks with pdngen's fill boxes (0c56999), the
+       region above the columns and its buffers at their cells' mean
+     - 4 markers, M4.W.3 on the east clock trunk
+     - the trunk's double width on M4 is an even multiple of the minimum
+       width
+
+Best figure: 4 markers on region-buffers-routed (b8ec91a). Before it,
+7,147 markers on route-patches-kept (f31bfaf, the route of
 a391020 with its patches). Of the runs that lost the patches, 13,696 on
 signoff-fifth-routed (c9fa98a).
 
@@ -331,7 +355,16 @@ trace the shorts to the routing violations.
        stacks on the die's top rail under five north pins (fixed in
        0c56999, not yet routed); the rest come from the routing residue
 
-Best figure: 48 shorts and 0 opens on signoff-fifth-routed (c9fa98a).
+   * - region-buffers-routed
+     - b8ec91a
+     - added stacks clear of the port pins (0c56999), and the routing
+       changes above
+     - 0 shorts, 0 opens
+     - met; the pending row was removed
+
+Best figure: 0 shorts and 0 opens on region-buffers-routed (b8ec91a), which
+meets the target. Before it, 48 shorts and 0 opens on signoff-fifth-routed
+(c9fa98a).
 
 Slack
 -----
@@ -474,9 +507,20 @@ estimate at the stage named.
      - hold repair at the tree needed 906 cells; the last slew repair and
        legalisation left hold 37.6 ps short; paths not read
 
-Best figure: setup -19.2 ps at SS on 8 endpoints on signoff-fourth-routed
+   * - region-buffers-routed
+     - b8ec91a
+     - repair buffers at their cells' mean, the merge register where
+       global placement puts it, the fill input registers at their pins
+     - setup met (+3.6 ps at SS); hold -6.1 ps at SS, -11.6 ps at TT and
+       -17.0 ps at FF on ``fill_data[368]`` to its input register
+     - the one hold miss was left by the global route's repair within its
+       margin; the routing ECO runs only on a clean route
+
+Best figure: setup met and hold -17.0 ps at FF on 3 endpoints (one
+at SS and TT) on region-buffers-routed (b8ec91a). Before it, setup -19.2 ps
+at SS on 8 endpoints on signoff-fourth-routed
 (3bf689c); hold -1.0 ps at FF on 2 endpoints on signoff-third-routed
-(5229e36 resumed on 3968117). No single run holds both.
+(5229e36 resumed on 3968117). No single run held both.
 
 Clocks
 ------
@@ -577,8 +621,17 @@ Figure: clock-pin slew (count and worst against 60 ps) and port skew.
      - the worst is a fill input register, a group that global placement
        spreads into the north strip; the others were not traced
 
+   * - region-buffers-routed
+     - b8ec91a
+     - fill input registers at their pins (f333a56), region above the
+       columns
+     - clock-pin slew 78.9 ps at TT on 6 of 6,889 pins
+       (``u_fill_port/west_data[112]``); port skew passes (27.0 ps)
+     - not traced
+
 Best figure: clock-pin slew 67.2 ps at TT on 22 of 6,889 pins with port skew
-passing (26.7 ps), on signoff-sixth-routed (a391020). The only run with no
+passing (26.7 ps), on signoff-sixth-routed (a391020); region-buffers-routed
+(b8ec91a) has fewer pins over (6) but a slower worst (78.9 ps). The only run with no
 clock pin over 60 ps is signoff-first-routed (c611dfc, 58.6 ps at TT), where
 port skew failed (92.5 ps, 1,408 of 1,554 over).
 
@@ -672,8 +725,17 @@ Figure: pins with slew over 320 ps at SS, and the worst.
        (routed slew 498 ps); each variant stopped at placement or global
        route
 
-Best figure: 283 pins over 320 ps at SS, worst 384 ps, on
-signoff-second-routed (98e90f9).
+   * - region-buffers-routed
+     - b8ec91a
+     - repair buffers at their cells' mean instead of at the region's edge
+     - 17 pins over 320 ps at SS, 12 at TT and FF; worst 359.1 ps on
+       crossbar select inputs of bank 3
+     - not repaired after routing, since the routing ECO runs only on a
+       clean route
+
+Best figure: 17 pins over 320 ps at SS, worst 359.1 ps, on
+region-buffers-routed (b8ec91a). Before it, 283 pins over 320 ps at SS,
+worst 384 ps, on signoff-second-routed (98e90f9).
 
 Summary
 -------
@@ -692,24 +754,22 @@ Summary
        landing (3968117), hold cells (3bf689c), region spread with fifteen
        passes (c9fa98a), select registers moved (b75e7be), and the trials
        in the table above
-     - 1,059 router violations after fifteen passes (c9fa98a)
-     - the residue stays where the west column's read data enters the read
-       registers at the region's west edge
+     - 9 router violations after fourteen passes (b8ec91a)
+     - the clock trunk's double width on M4
    * - drc
      - grid cut pitch (98e90f9), VIA12 landing (3968117), GDS wire-end
        cover (2d4fee9), and every routing attempt
-     - 13,696 markers (c9fa98a)
-     - the routing residue
+     - 4 markers (b8ec91a)
+     - the clock trunk's double width on M4
    * - lvs
      - every routing attempt, GDS wire-end cover (2d4fee9)
-     - 48 shorts, 0 opens (c9fa98a)
-     - the routing residue
+     - 0 shorts, 0 opens (b8ec91a), met
+     - nothing
    * - slack
      - port hold margin (98e90f9), repair on scaled wires (3968117), hold
        cells (3bf689c), fill register moves (trial), select registers moved
        (b75e7be), and the other trials in the table above
-     - setup -19.2 ps (3bf689c), hold -1.0 ps (3968117), in no one run
-       together
+     - setup met, hold -17.0 ps at FF on one fill input (b8ec91a)
      - fill input registers far from their pins, with setup and hold on the
        same paths; read-register selects into the merge; the routing ECO
        runs only on a clean route
@@ -725,7 +785,7 @@ Summary
      - slew margins (98e90f9), slew repair on scaled wires (3968117), slew
        repair on the plain estimate and a last slew repair (3bf689c),
        select registers by bank or side (trial)
-     - 283 pins over 320 ps at SS, worst 384 ps (98e90f9)
+     - 17 pins over 320 ps at SS, worst 359.1 ps (b8ec91a)
      - crossbar select nets that span the region route slower than their
        estimate; the routing ECO runs only on a clean route
 

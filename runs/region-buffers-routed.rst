@@ -1,0 +1,105 @@
+First routed run of the region above the columns
+================================================
+
+Build t30 of the record region-buffers-grt (b8ec91a, the region 50 um above
+the columns and the region's repair buffers at the mean of their cells) went
+on from its global route: ``make route THREADS=12``, then ``make signoff
+THREADS=12 RECORD=1``. The routing ECO stage ran with the script of 3341104
+(its incremental route without congestion iterations), copied into the
+build's checkout while the detailed route ran. It had nothing to do, since
+the route was not clean.
+
+Detailed route
+--------------
+
+The router converged in fourteen passes and 100 minutes at 12 threads (peak
+memory 46.5 GB), against 3 h 52 min and 1,130 violations for release 1.0,
+whose route had 85,178 violations after its first pass and 3,770 after its
+seventh. The counts after each pass of b8ec91a were 63,743, 26,558, 24,904,
+3,718, 1,242, 601, 384, 234, 179, 105, 53, 28, 28 and 9::
+
+   route_eco: 9 routing violations left by the detailed route
+   route_eco: ECO skipped, since the detailed route left 9 violations
+
+All nine are Rect Only markers on M4 on three clock trunk nets
+(``clk_trunk_west_1_net``, ``clk_trunk_west_2_net``,
+``clk_trunk_east_1_net``), at short M4 pieces between the trunk's M3 and M5
+runs, where the trunk's rule doubles the wire width.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL vgu (not signed off): 20 passed; failed: ir, lvs; open:
+routing, drc, slack, clocks, electrical``. The own checks on the final
+netlist passed: floorplan targets, scan shift, reset check, four-state
+isolation and the UPF check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Release 1.0 (2d4fee9, route of a391020, patches kept in f31bfaf)
+     - b8ec91a (t30)
+   * - routing
+     - 1,124 rule violations, 252 shorts
+     - 9, all Rect Only on M4 on the trunk, no short
+   * - drc
+     - 7,147 markers (7,024 bends on added stacks)
+     - 4, M4.W.3 (an M4 width that is an even multiple of the minimum) on
+       the east trunk at x 117.9 to 123.3 um
+   * - lvs
+     - 69 shorts
+     - 0 shorts, 0 opens of 59,285 nets; it fails only because the pending
+       row for lvs is now empty of misses
+   * - slack
+     - setup -31.6 ps at SS on 27 endpoints, hold -7.4 ps at FF
+     - setup met in every mode and corner (+3.6 ps at SS, a read-register
+       select to ``merge[388]``); hold missed at one fill input,
+       ``fill_data[368]`` to ``u_fill_port/held_data[368]``, by 6.1 ps at SS,
+       11.6 ps at TT and 17.0 ps at FF (3 endpoints at FF)
+   * - clocks
+     - 22 clock pins over 60 ps at TT, worst 67.2 ps
+     - 6 pins over, worst 78.9 ps at TT on
+       ``u_fill_port/west_data[112]``; port skew passes (27.0 ps of
+       47.2 ps at SS)
+   * - electrical
+     - 431 pins over 320 ps at SS, worst 423.4 ps
+     - 17 pins at SS, worst 359.1 ps, crossbar select inputs of bank 3
+   * - ir
+     - VDD 1.85%, VDDG 1.17%, VSS 2.10%, passed
+     - VDD 2.60% and VSS 4.42%, over the 2.4% limit; VDDG 0.95%
+   * - power
+     - 96.9 mW
+     - 96.6 mW, 100% of 228,787 pins annotated
+
+The drop moved to the channels' rail ends at the region's edges. The worst
+VSS point is a buffer at (52.38, 127.44) um, in the west channel 0.9 um from
+the region, and the worst VDD point is a clock buffer of the north branch at
+(117.72, 215.73) um, beside the region's east edge above the east column.
+Both sit at the end of a rail that the grid of 0c56999 leaves without an end
+stack, since those stacks had walled the region's edges. So DR-26 is
+confirmed and reaches VDD as well: a large buffer near the end of such a
+rail draws its current along the rail from the last stack. The grid of
+df01dfb also drops the rail-end stacks at the core's west and east edges
+above the columns, so its drop near those edges is not known until it is
+measured.
+
+.. image:: pictures/vgu_routed_b8ec91a.png
+
+The routed design (``make layout-image`` on the final database).
+
+What follows
+------------
+
+* The trunk's rule doubles width only on M5 to M7, which removes the
+  conditions of both the router's residue and the drc markers; build t35
+  (df01dfb with that change) runs to detailed routing.
+* The rail ends at the region's edges need a stack again, where the drop
+  asks for it, without the wall that made global placement diverge (t32)
+  and the router's residue of release 1.0.
+* The hold miss at ``held_data[368]`` and the crossbar's slew are the
+  routing ECO's work once the route is clean; the ECO has still not run on
+  a clean route.
+
+What was not run: the hand-off views, the routing ECO on this route.
