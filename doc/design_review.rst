@@ -270,13 +270,13 @@ whether each one passed.
        M6 track each.
      - Serious
      - Every stack that the grid script adds keeps 0.25 um from every port
-       pin, and the result pins stand 0.126 um apart, one track each. Rails
-       that reach the core's west or east edge get no end stack. In d8ec5c0
-       this came with two other changes, and global placement diverged; run
-       alone it leaves global placement unchanged (build t31 in
-       runs/region-buffers-grt.rst), so it is back. The wiring budget of
-       b8ec91a, without it, finds M6 beside the core's east edge above the
-       column at 110.5%, with 889 of 1,060 tracks blocked.
+       pin, and the result pins stand 0.126 um apart, one track each. The
+       wiring budget of b8ec91a finds M6 beside the core's east edge above
+       the column at 110.5%, with 889 of 1,060 tracks blocked. Without end
+       stacks there (df01dfb) it is 16.7%, but a rail's end then draws its
+       current along the rail, which raised the drop elsewhere (DR-26), so
+       the end stacks now stand 1.5 um (VDD) and 2.58 um (VSS) in, leaving
+       a pin's wire room to change layer. Not yet routed.
      - The next routed run's routing check at the west and east edges
        above the columns, and ``make wiring-budget``, which cuts beside both
        edges above the columns
@@ -333,8 +333,15 @@ whether each one passed.
      - VSS channel rails kept their end stacks in d8ec5c0, but global
        placement's routability mode then inflated the region's cells by 38%
        and diverged (GPL-0307), with that rule alone as well (build t32 in
-       runs/region-buffers-grt.rst), so the rule was taken back. Open until
-       the drop is measured.
+       runs/region-buffers-grt.rst), so the rule was taken back. The routed
+       run of b8ec91a then measured 4.42% on VSS and 2.60% on VDD at buffers
+       on those rail ends, up to 11.4 um past the last stack
+       (runs/region-buffers-routed.rst). Each channel's VSS rail is now
+       joined on M1 and M2 to the region's VSS rail in its row, and each
+       channel's VDD rail has its end stack again, in rows whose M6 tracks
+       the region's VDDG end stacks block already. Global placement
+       converges on that grid without inflation (build t36). Not yet
+       routed.
      - Sign-off's ir check on the next routed run
    * - DR-27
      - A straight M6 track through the region's edge must miss the pads of

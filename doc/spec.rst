@@ -668,22 +668,33 @@ The floorplan and grid were changed where the budget points:
 
 * The region reaches 50 um above the columns' top, so that the request
   buffer, sorter, scheduler and completion stage leave the crossbar's rows.
-* A channel's rail gets no stack at the end that faces the region, VSS ends
-  its rails' stacks 1.08 um further in than the power nets, and VDDG allows
-  11 um between stacks. No column at the region's edges then holds stacks on
-  every rail, and the VDDG column that the 9.5 um rule had put at 59.05 um
-  goes. The drop that this costs is derived under Power grid derivation.
+* A channel's VSS rail gets no stack at the end that faces the region and is
+  joined on M1 and M2 to the region's VSS rail in the same row instead. A
+  channel's VDD rail keeps its end stack there, in the rows whose M6 tracks
+  the region's VDDG end stacks block already. VSS ends its rails' stacks
+  1.08 um further in than the power nets, and VDDG allows 11 um between
+  stacks. No column at the region's edges then holds stacks on every rail,
+  and the VDDG column that the 9.5 um rule had put at 59.05 um goes. From
+  0c56999 to df01dfb the channels' rails had no end stack and no join at the
+  region's edges, and the routed run of b8ec91a read 4.42% of drop on VSS
+  and 2.60% on VDD at buffers on those rail ends.
 * Each fill input register sits at its pin's height in the west channel, so
   the fill bus starts at the column's edge instead of in the north strip.
-* Rails that reach the core's west or east edge above the columns get no end
-  stack, so the request and result pins face free M6 tracks.
+* Rails that reach the core's west or east edge above the columns end their
+  stacks 1.5 um (VDD) and 2.58 um (VSS) in, so that a request or result
+  pin's M6 wire can change layer before the first pad.
 * Repair buffers that legalisation carries out of the region go back in at
   the mean position of the cells that they connect. Taken back at the
   region's edge, they had drawn the crossing wires to the edge and back.
 
-The global route of df01dfb, with all of these, uses 26.7% and 23.0% of the
-free M6 tracks at the region's west and east edges and 16.7% in front of the
-result pins, and no cut is over 70% (record region-buffers-grt).
+The global route of df01dfb uses 26.7% and 23.0% of the free M6 tracks at
+the region's west and east edges and 16.7% in front of the result pins, and
+no cut is over 70% (record region-buffers-grt). That grid had no stacks at
+the core's west and east edges and none at the channels' rail ends that face
+the region. The rules above for those ends came after it, once the routed
+run of b8ec91a had measured the drop, and have been placed (global placement
+converges without inflation, every supply passes its grid check) but not
+yet routed.
 
 Pair flipping stays: without it each macro's read group has its own height,
 but the lower and upper joins of each slot bit would then run 47 um up the
@@ -1002,9 +1013,10 @@ text for that rule gives 2 um.
      - Resistance
    * - Rail (M2) to M8
      - At every crossing with an M9 strap of its net, near each rail end
-       (0.3 um in, 1.38 um for VSS) where the nearest is over 2 um away, but
-       not at a channel rail's end that faces the region, and at most 9.5 um
-       apart elsewhere (11 um on VDDG)
+       (0.3 um in, 1.38 um for VSS, 1.5 and 2.58 um at the core's west and
+       east edges) where the nearest is over 2 um away, but not at a channel
+       VSS rail's end that faces the region, which is joined to the region's
+       rail, and at most 9.5 um apart elsewhere (11 um on VDDG)
      - 2, 2, 2, 1, 2, 2 on V2 to V7
      - 43 ohm
    * - M8 to M9

@@ -61,22 +61,33 @@ proc clear_of_pins {pins x y rail_lx rail_ux} {
   utl::error FLW 947 "pdn: no place for a stack within 5 um of [um $x] [um $y] clear of the port pins"
 }
 
-# Tell whether a rail's end at x needs no stack: the end of a rail outside the region beside the region's west or
-# east edge, or any rail's end at the core's west or east edge, where the request and result pins lie above the
-# columns. Those core-edge stacks stood 0.3 um from the edge on every rail and left 171 of 1,060 M6 tracks free
-# in front of the result pins (make wiring-budget on the global route of b8ec91a). Global placement is unchanged
-# by them, unlike the VSS channel-end stacks, with which it diverged.
+# Tell whether a rail outside the region ends at x beside the region's west or east edge
 proc faces_region {lx ux x} {
-  global region_lx region_ux core_lx core_ux
-  if {abs($x - [dbu $core_lx]) < [dbu 1.0] || abs($x - [dbu $core_ux]) < [dbu 1.0]} {
-    return 1
-  }
+  global region_lx region_ux
   set region_west [dbu $region_lx]
   set region_east [dbu $region_ux]
   if {$lx >= $region_west && $ux <= $region_east} {
     return 0
   }
   return [expr {abs($x - $region_west) < [dbu 1.0] || abs($x - $region_east) < [dbu 1.0]}]
+}
+
+# Return how far from a rail's end at x its end stack stands, or -1 for none. VSS keeps its stacks 1.08 um
+# further in than the power nets, so that no column holds stacks on every rail. At the core's west and east
+# edges above the columns, where the request and result pins lie, the stacks stand 1.5 and 2.58 um in, which
+# leaves a pin's M6 wire room to change layer before the first pad: at 0.3 um they blocked 889 of 1,060 M6
+# tracks in front of the result pins (make wiring-budget on the global route of b8ec91a). A VSS rail that faces
+# the region gets no stack, since it is joined to the region's VSS rail instead.
+proc end_stack_inset {net_name lx ux x} {
+  global core_lx core_ux
+  set vss_offset [expr {$net_name eq "VSS" ? 1.08 : 0.0}]
+  if {abs($x - [dbu $core_lx]) < [dbu 1.0] || abs($x - [dbu $core_ux]) < [dbu 1.0]} {
+    return [dbu [expr {1.5 + $vss_offset}]]
+  }
+  if {$net_name eq "VSS" && [faces_region $lx $ux $x]} {
+    return -1
+  }
+  return [dbu [expr {0.3 + $vss_offset}]]
 }
 
 proc via_master {wire} {
@@ -157,10 +168,12 @@ foreach net_name {VDD VDDG VSS} {
   # no column holds more than one net. VDDG allows 11 um between stacks, since its drop has the most margin: it
   # takes away the column that the 9.5 um rule put between the rail-end stacks and the first VDDG strap.
   #
-  # A channel's rail that ends at the region's edge gets no stack at that end, where its end stacks stood 0.8 um
-  # from the region's own, a second wall in front of the read data. Up to 7 um of such a rail then hangs past its
-  # last stack; the channels draw little current, but that drop has not been measured.
-  set end_inset [dbu [expr {$net_name eq "VSS" ? 1.38 : 0.3}]]
+  # A channel's VSS rail that ends at the region's edge is joined on M1 and M2 to the region's VSS rail in the
+  # same row, 0.22 um away, and gets no stack there. Without either, such rails hung up to 11.4 um past their
+  # last stack, and the drop at the buffers on their ends reached 4.42% (sign-off of b8ec91a). A channel's VDD
+  # rail keeps its end stack there: VDD rails lie in the rows of the region's VDDG rails, so these stacks block
+  # the M6 tracks that the region's own VDDG end stacks block already, and the VDD drop had reached 2.60%
+  # without them.
   set stack_gap [dbu [expr {$net_name eq "VDDG" ? 11.0 : 9.5}]]
   set port_pins {}
   foreach bterm [$block getBTerms] {
@@ -185,13 +198,14 @@ foreach net_name {VDD VDDG VSS} {
     if {[dict exists $rail_stacks $y]} {
       set xs [lsort -integer [lmap x [dict get $rail_stacks $y] {expr {$lx <= $x && $x <= $ux ? $x : [continue]}}]]
     }
-    set ends [list [expr {$lx + $end_inset}] [expr {$ux - $end_inset}]]
     set new {}
-    if {(![llength $xs] || [lindex $xs 0] - $lx > [dbu 2.0]) && ![faces_region $lx $ux $lx]} {
-      lappend new [lindex $ends 0]
+    set inset [end_stack_inset $net_name $lx $ux $lx]
+    if {(![llength $xs] || [lindex $xs 0] - $lx > [dbu 2.0]) && $inset >= 0} {
+      lappend new [expr {$lx + $inset}]
     }
-    if {(![llength $xs] || $ux - [lindex $xs end] > [dbu 2.0]) && ![faces_region $lx $ux $ux]} {
-      lappend new [lindex $ends 1]
+    set inset [end_stack_inset $net_name $lx $ux $ux]
+    if {(![llength $xs] || $ux - [lindex $xs end] > [dbu 2.0]) && $inset >= 0} {
+      lappend new [expr {$ux - $inset}]
     }
     set points [lsort -integer -unique [concat $xs $new]]
     for {set i 1} {$i < [llength $points]} {incr i} {
@@ -387,6 +401,48 @@ foreach strap $region_straps {
 puts "pdn: $side_bridges VSS M8 straps joined across the region's west and east edges"
 if {$side_bridges == 0} {
   utl::error FLW 944 "pdn: no VSS M8 strap of the region meets one of the core"
+}
+
+# Join each channel's VSS rail to the region's VSS rail in the same row across the same gap, on M1 and M2, in
+# place of an end stack
+set rail_bridges 0
+foreach layer_name {M1 M2} {
+  set layer [$tech findLayer $layer_name]
+  set region_rails {}
+  set core_rails {}
+  foreach swire [$vss getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getWireShapeType] ne "FOLLOWPIN"} {
+        continue
+      }
+      set rail [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      if {[um [$wire xMin]] >= $region_lx - 0.1 && [um [$wire xMax]] <= $region_ux + 0.1} {
+        lappend region_rails $rail
+      } else {
+        lappend core_rails $rail
+      }
+    }
+  }
+  foreach rail $region_rails {
+    lassign $rail lx ly ux uy
+    foreach other $core_rails {
+      lassign $other other_lx other_ly other_ux other_uy
+      if {$other_ly != $ly || $other_uy != $uy} {
+        continue
+      }
+      if {$other_ux < $lx && [um [expr {$lx - $other_ux}]] < 1.0} {
+        odb::dbSBox_create $bridge_wire $layer $other_ux $ly $lx $uy FOLLOWPIN
+        incr rail_bridges
+      } elseif {$other_lx > $ux && [um [expr {$other_lx - $ux}]] < 1.0} {
+        odb::dbSBox_create $bridge_wire $layer $ux $ly $other_lx $uy FOLLOWPIN
+        incr rail_bridges
+      }
+    }
+  }
+}
+puts "pdn: $rail_bridges VSS rail pieces on M1 and M2 join the channels' rails to the region's"
+if {$rail_bridges == 0} {
+  utl::error FLW 943 "pdn: no VSS rail of a channel meets one of the region"
 }
 
 # Every supply net must reach its pins without a break. Cells are not placed yet, so only the grid, the
