@@ -152,8 +152,10 @@ $region_gate setPlacementStatus PLACED
 [$region_gate findITerm CLK] connect [trunk_buffer clk_trunk_region_0 $hub_x $hub_y $hub_net]
 dict set vgu_trunk_drivers region clk_trunk_region_0
 
-# Give the trunk nets twice the width and spacing
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Give the trunk nets twice the spacing, and twice the width on M5 to M7. At twice the width on M4 as well, the
+# trunk's short M4 pieces between its M3 and M5 runs left shapes that are not rectangles (9 Rect Only markers on
+# three trunk nets after the last pass of b8ec91a's route, the only residue there).
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M2:M7 *2}
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -95,9 +95,16 @@ What follows
 * The trunk's rule doubles width only on M5 to M7, which removes the
   conditions of both the router's residue and the drc markers; build t35
   (df01dfb with that change) runs to detailed routing.
-* The rail ends at the region's edges need a stack again, where the drop
-  asks for it, without the wall that made global placement diverge (t32)
-  and the router's residue of release 1.0.
+* The rail ends at the region's edges need current again without the wall
+  that made global placement diverge (t32) and the router's residue of
+  release 1.0. From 8050851 each channel's VSS rail is joined on M1 and M2
+  to the region's VSS rail in its row (the rails end 0.22 um apart), so it
+  needs no stack, and each channel's VDD rail has its end stack back, in the
+  rows of the region's VDDG rails, whose end stacks block the same M6 tracks.
+  The rails at the core's edges get their stacks 1.5 and 2.58 um in instead
+  of none. On that grid global placement converged without routability
+  inflation and every supply passed its grid check after legalisation
+  (build t36); it has not been routed.
 * The hold miss at ``held_data[368]`` and the crossbar's slew are the
   routing ECO's work once the route is clean; the ECO has still not run on
   a clean route.

@@ -86,6 +86,16 @@ routed.
   hold by 7.7 ps on one endpoint each, against -103.0 ps on 651 setup
   endpoints in the first repair round of 47dc43b
   (runs/region-buffers-grt.rst).
+- The first routed run of that placement (b8ec91a, runs/region-buffers-routed.rst)
+  left 9 router violations after fourteen passes in 100 minutes, all on
+  double-width M4 pieces of the clock trunk, and sign-off found no short or
+  open (lvs met), 4 drc markers, setup met at every corner, one fill input
+  missing hold by 6.1 to 17.0 ps and 17 slew pins over 320 ps. It is not
+  signed off: the drop reached 4.42% on VSS and 2.60% on VDD at channel rail
+  ends beside the region that the grid had left without stacks. The grid now
+  joins those VSS rails to the region's and gives the VDD rails their end
+  stacks again (8050851), and the trunk's double width is kept off M4; neither
+  has been routed yet.
 - The routing ECO's repair no longer stops on stale global routes, and its
   incremental route now takes in only the changed nets, but the stage has
   still not run end to end (runs/route-eco-stage-trial.rst).
