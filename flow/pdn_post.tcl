@@ -364,40 +364,53 @@ if {$bridges == 0} {
   utl::error FLW 941 "pdn: no VSS strap of the region meets one of the core"
 }
 
+# Join each VSS shape of a layer in the region to the one outside it in the same row, where they end less than
+# max_gap um apart at the region's west or east edge, and return the number of joins. With a shape type, only
+# shapes of that type are joined.
+proc join_at_region_edges {net bridge_wire layer shape_type max_gap} {
+  global region_lx region_ux
+  set inside {}
+  set outside {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+        continue
+      }
+      if {$shape_type ne "" && [$wire getWireShapeType] ne $shape_type} {
+        continue
+      }
+      set shape [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      if {[um [$wire xMin]] >= $region_lx - 0.1 && [um [$wire xMax]] <= $region_ux + 0.1} {
+        lappend inside $shape
+      } else {
+        lappend outside $shape
+      }
+    }
+  }
+  set joins 0
+  set new_type [expr {$shape_type eq "" ? "STRIPE" : $shape_type}]
+  foreach shape $inside {
+    lassign $shape lx ly ux uy
+    foreach other $outside {
+      lassign $other other_lx other_ly other_ux other_uy
+      if {$other_ly != $ly || $other_uy != $uy} {
+        continue
+      }
+      if {$other_ux < $lx && [um [expr {$lx - $other_ux}]] < $max_gap} {
+        odb::dbSBox_create $bridge_wire $layer $other_ux $ly $lx $uy $new_type
+        incr joins
+      } elseif {$other_lx > $ux && [um [expr {$other_lx - $ux}]] < $max_gap} {
+        odb::dbSBox_create $bridge_wire $layer $ux $ly $other_lx $uy $new_type
+        incr joins
+      }
+    }
+  }
+  return $joins
+}
+
 # Join each of the region's VSS M8 straps to the channel's on the same rail across the gap between their rows at
 # the region's west and east edges, since the region's VSS current runs east and west to the VSS bumps
-set region_straps {}
-set core_straps {}
-foreach swire [$vss getSWires] {
-  foreach wire [$swire getWires] {
-    if {[$wire isVia] || [$wire getTechLayer] ne $m8} {
-      continue
-    }
-    set strap [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-    if {[um [$wire xMin]] >= $region_lx - 0.1 && [um [$wire xMax]] <= $region_ux + 0.1} {
-      lappend region_straps $strap
-    } else {
-      lappend core_straps $strap
-    }
-  }
-}
-set side_bridges 0
-foreach strap $region_straps {
-  lassign $strap lx ly ux uy
-  foreach other $core_straps {
-    lassign $other other_lx other_ly other_ux other_uy
-    if {$other_ly != $ly || $other_uy != $uy} {
-      continue
-    }
-    if {$other_ux < $lx && [um [expr {$lx - $other_ux}]] < 2.0} {
-      odb::dbSBox_create $bridge_wire $m8 $other_ux $ly $lx $uy STRIPE
-      incr side_bridges
-    } elseif {$other_lx > $ux && [um [expr {$other_lx - $ux}]] < 2.0} {
-      odb::dbSBox_create $bridge_wire $m8 $ux $ly $other_lx $uy STRIPE
-      incr side_bridges
-    }
-  }
-}
+set side_bridges [join_at_region_edges $vss $bridge_wire $m8 "" 2.0]
 puts "pdn: $side_bridges VSS M8 straps joined across the region's west and east edges"
 if {$side_bridges == 0} {
   utl::error FLW 944 "pdn: no VSS M8 strap of the region meets one of the core"
@@ -407,38 +420,7 @@ if {$side_bridges == 0} {
 # place of an end stack
 set rail_bridges 0
 foreach layer_name {M1 M2} {
-  set layer [$tech findLayer $layer_name]
-  set region_rails {}
-  set core_rails {}
-  foreach swire [$vss getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getWireShapeType] ne "FOLLOWPIN"} {
-        continue
-      }
-      set rail [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-      if {[um [$wire xMin]] >= $region_lx - 0.1 && [um [$wire xMax]] <= $region_ux + 0.1} {
-        lappend region_rails $rail
-      } else {
-        lappend core_rails $rail
-      }
-    }
-  }
-  foreach rail $region_rails {
-    lassign $rail lx ly ux uy
-    foreach other $core_rails {
-      lassign $other other_lx other_ly other_ux other_uy
-      if {$other_ly != $ly || $other_uy != $uy} {
-        continue
-      }
-      if {$other_ux < $lx && [um [expr {$lx - $other_ux}]] < 1.0} {
-        odb::dbSBox_create $bridge_wire $layer $other_ux $ly $lx $uy FOLLOWPIN
-        incr rail_bridges
-      } elseif {$other_lx > $ux && [um [expr {$other_lx - $ux}]] < 1.0} {
-        odb::dbSBox_create $bridge_wire $layer $ux $ly $other_lx $uy FOLLOWPIN
-        incr rail_bridges
-      }
-    }
-  }
+  incr rail_bridges [join_at_region_edges $vss $bridge_wire [$tech findLayer $layer_name] FOLLOWPIN 1.0]
 }
 puts "pdn: $rail_bridges VSS rail pieces on M1 and M2 join the channels' rails to the region's"
 if {$rail_bridges == 0} {
