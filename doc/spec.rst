@@ -1314,4 +1314,11 @@ its edge, not from the merge register's height. With each such buffer at the
 mean position of the cells that it connects, the global route of b8ec91a has
 no overflow and misses setup by 6.9 ps and hold by 7.7 ps on one endpoint
 each, and the region's west and east edges use 26.6% and 22.5% of their free
-M6 tracks (record region-buffers-grt).
+M6 tracks (record region-buffers-grt). Routed, b8ec91a left 9 router
+violations after fourteen passes, all on the clock trunk, and sign-off found
+no short or open, 4 drc markers, setup met at every corner and one fill
+input 6.1 to 17.0 ps short of hold. Its static drop reached 4.42% on VSS and
+2.60% on VDD at channel rail ends that had no stack, against the 2.4% that
+the block may take (record region-buffers-routed). The detailed router's
+peak memory on that run was 47.6 GB at 12 threads, all that the machine
+has, so detailed routing runs alone.
