@@ -57,8 +57,9 @@ apply.
 ## Since release 1.0
 
 The table below still gives release 1.0's figures (2d4fee9). Later commits on
-this branch change the flow, and the block they build has not yet been
-routed.
+this branch change the flow. The first routed run of the new floorplan
+(b8ec91a) is below; the grid and clock trunk of the latest commits have not
+been routed.
 
 - The routing ECO stage extracted parasitics on its own database, which
   dropped the router's patches from every routed run before the final step.
@@ -70,10 +71,9 @@ routed.
 - The flow times and repairs at the typical corner too (7932d97).
 - The region reaches 50 um above the columns' top, the request and result
   pins lie above the columns, the fill input registers sit at their pins,
-  and the grid's added
-  stacks carry pdngen's fill boxes, keep clear of the port pins and no
-  longer wall the region's edges with stacks of both nets on every rail
-  (f333a56 to 47dc43b). The change was reviewed (doc/design_review.rst,
+  and the grid's added stacks carry pdngen's fill boxes, keep clear of the
+  port pins and no longer wall the region's edges with stacks of both nets
+  on every rail (f333a56 to 47dc43b). The change was reviewed (doc/design_review.rst,
   DR-20 to DR-30, of which DR-21, DR-22, DR-26 and DR-27 stay open), and
   the wiring budget that led to it is in the specification (``make
   wiring-budget``). Its first global route, and the placement trouble that
@@ -86,8 +86,8 @@ routed.
   hold by 7.7 ps on one endpoint each, against -103.0 ps on 651 setup
   endpoints in the first repair round of 47dc43b
   (runs/region-buffers-grt.rst).
-- The first routed run of that placement (b8ec91a, runs/region-buffers-routed.rst)
-  left 9 router violations after fourteen passes in 100 minutes, all on
+- The first routed run of that placement (b8ec91a,
+  runs/region-buffers-routed.rst) left 9 router violations after fourteen passes in 100 minutes, all on
   double-width M4 pieces of the clock trunk, and sign-off found no short or
   open (lvs met), 4 drc markers, setup met at every corner, one fill input
   missing hold by 6.1 to 17.0 ps and 17 slew pins over 320 ps. It is not
