@@ -396,6 +396,15 @@ did not reach the stage that gives the figure.
      - 0
      - 4
      - 47.1%
+   * - region-buffers-routed
+     - df01dfb with 141af48's trunk rule (t35)
+     - sign-off: 20 passed, ir failed, drc and electrical met (their pending rows removed), four open; 2 router violations
+     - +9.6 ps (sign-off, SS)
+     - 0
+     - -10.8 ps (sign-off, FF; fill inputs)
+     - 0
+     - 0
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations

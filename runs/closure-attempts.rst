@@ -189,8 +189,9 @@ and shorts.
        clock trunk nets (the trunk's rule doubles width only on M5 to M7
        from a later commit)
 
-Best figure: 9 router violations after fourteen passes, 9 sign-off rule
-violations and no short, on region-buffers-routed (b8ec91a). Before it,
+Best figure: 2 router violations after fourteen passes (one an M3 short),
+on region-buffers-routed (t35, df01dfb with the trunk rule of 141af48);
+9 and no short on b8ec91a in the same record. Before it,
 1,059 router violations after pass 15, 52,590 sign-off rule
 violations and 302 shorts, on signoff-fifth-routed (c9fa98a). The sign-off
 rule counts up to release-1.0 include the lost patches; with them kept, the
@@ -288,7 +289,8 @@ Figure: drc markers on the 94 sampled windows of 468.
      - the trunk's double width on M4 is an even multiple of the minimum
        width
 
-Best figure: 4 markers on region-buffers-routed (b8ec91a). Before it,
+Best figure: 0 markers, met, on region-buffers-routed (t35, df01dfb with
+the trunk rule of 141af48); 4 on b8ec91a. Before it,
 7,147 markers on route-patches-kept (f31bfaf, the route of
 a391020 with its patches). Of the runs that lost the patches, 13,696 on
 signoff-fifth-routed (c9fa98a).
@@ -733,8 +735,9 @@ Figure: pins with slew over 320 ps at SS, and the worst.
      - not repaired after routing, since the routing ECO runs only on a
        clean route
 
-Best figure: 17 pins over 320 ps at SS, worst 359.1 ps, on
-region-buffers-routed (b8ec91a). Before it, 283 pins over 320 ps at SS,
+Best figure: no pin over 320 ps, met, on region-buffers-routed (t35, df01dfb
+with the trunk rule of 141af48, whose ``test_mode`` is buffered); 17 pins on
+b8ec91a. Before it, 283 pins over 320 ps at SS,
 worst 384 ps, on signoff-second-routed (98e90f9).
 
 Summary
@@ -754,13 +757,13 @@ Summary
        landing (3968117), hold cells (3bf689c), region spread with fifteen
        passes (c9fa98a), select registers moved (b75e7be), and the trials
        in the table above
-     - 9 router violations after fourteen passes (b8ec91a)
-     - the clock trunk's double width on M4
+     - 2 router violations after fourteen passes (t35)
+     - one M5 spacing on the trunk and one M3 short to a VDD stack
    * - drc
      - grid cut pitch (98e90f9), VIA12 landing (3968117), GDS wire-end
        cover (2d4fee9), and every routing attempt
-     - 4 markers (b8ec91a)
-     - the clock trunk's double width on M4
+     - 0, met (t35)
+     - nothing
    * - lvs
      - every routing attempt, GDS wire-end cover (2d4fee9)
      - 0 shorts, 0 opens (b8ec91a), met
@@ -785,7 +788,7 @@ Summary
      - slew margins (98e90f9), slew repair on scaled wires (3968117), slew
        repair on the plain estimate and a last slew repair (3bf689c),
        select registers by bank or side (trial)
-     - 17 pins over 320 ps at SS, worst 359.1 ps (b8ec91a)
+     - 0, met (t35)
      - crossbar select nets that span the region route slower than their
        estimate; the routing ECO runs only on a clean route
 

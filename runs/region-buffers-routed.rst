@@ -110,3 +110,61 @@ What follows
   a clean route.
 
 What was not run: the hand-off views, the routing ECO on this route.
+
+Route of df01dfb with the trunk's width off M4
+----------------------------------------------
+
+Build t35 took df01dfb (core-edge rule, ``test_mode`` buffer) with the
+trunk rule of 141af48 from the clock tree on: ``make grt THREADS=4``,
+``make route THREADS=12`` and ``make signoff THREADS=12 RECORD=1``. Its grid
+is df01dfb's, without the channel and core-edge changes of 8050851. The
+router left 2 violations after fourteen passes in 117 minutes (peak memory
+35.2 GB), so the routing ECO was skipped again::
+
+   63,775, 26,985, 25,907, 4,073, 1,352, 689, 508, 390, 203, 111, 47, 19, 14, 14, 2
+   route_eco: ECO skipped, since the detailed route left 2 violations
+
+``SIGNOFF FAIL vgu (not signed off): 20 passed; failed: ir, drc, electrical;
+open: routing, lvs, slack, clocks``, where drc and electrical fail only
+because their pending rows were left with nothing under them: both are met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - b8ec91a (t30)
+     - df01dfb with 141af48's trunk rule (t35)
+   * - routing
+     - 9, Rect Only on the trunk's M4
+     - 2: M5 spacing on ``clk_trunk_east_2_net`` at (123.47, 155.87) um,
+       and an M3 short of ``u_bank1/net14050`` to a VDD stack at
+       (37.13, 101.79) um in the west channel
+   * - drc
+     - 4 (M4.W.3 on the trunk)
+     - 0, met
+   * - lvs
+     - 0 shorts
+     - 1 short, the router's M3 short above
+   * - slack
+     - setup +3.6 ps at SS; hold -6.1, -11.6 and -17.0 ps at
+       ``held_data[368]``
+     - setup +9.6 ps at SS; hold -7.7, -7.3 and -10.8 ps at
+       ``held_data[367]`` (6 endpoints at FF)
+   * - clocks
+     - 6 pins over 60 ps at TT, worst 78.9 ps
+     - 13 pins, worst 85.0 ps on ``u_fill_port/west_data[189]``
+   * - electrical
+     - 17 pins over 320 ps at SS
+     - 0, met
+   * - ir
+     - VSS 4.42%, VDD 2.60%
+     - VSS 3.10% at a region clock buffer at (51.35, 127.44) um, VDD 3.22%
+       at an SRAM clock repeater at (117.56, 94.23) um
+
+So the trunk rule removed the trunk's M4 markers in both checks. The drop
+stays over the limit at the channels' rail ends on this grid, which has
+neither the channel VSS joins and VDD end stacks nor the core-edge stacks of
+8050851; that grid is the next to be routed. Every fill input hold miss so
+far has been at one or a few fill input registers next to their pins, left
+by the global route's repair within its 5 ps margin.

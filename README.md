@@ -57,9 +57,9 @@ apply.
 ## Since release 1.0
 
 The table below still gives release 1.0's figures (2d4fee9). Later commits on
-this branch change the flow. The first routed run of the new floorplan
-(b8ec91a) is below; the grid and clock trunk of the latest commits have not
-been routed.
+this branch change the flow. The routed runs of the new floorplan (b8ec91a,
+and df01dfb with the trunk rule of 141af48) are below; the grid of the latest
+commits (8050851) has not been routed.
 
 - The routing ECO stage extracted parasitics on its own database, which
   dropped the router's patches from every routed run before the final step.
@@ -94,8 +94,11 @@ been routed.
   signed off: the drop reached 4.42% on VSS and 2.60% on VDD at channel rail
   ends beside the region that the grid had left without stacks. The grid now
   joins those VSS rails to the region's and gives the VDD rails their end
-  stacks again (8050851), and the trunk's double width is kept off M4; neither
-  has been routed yet.
+  stacks again (8050851), which has not been routed yet. With the trunk's
+  double width kept off M4 (141af48) on df01dfb's grid, the route left 2
+  violations, and sign-off met drc and electrical as well, with setup met,
+  fill input hold short by up to 10.8 ps and the drop still at 3.10% (VSS)
+  and 3.22% (VDD) on that grid (same record).
 - The routing ECO's repair no longer stops on stale global routes, and its
   incremental route now takes in only the changed nets, but the stage has
   still not run end to end (runs/route-eco-stage-trial.rst).
