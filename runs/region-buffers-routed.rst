@@ -13,7 +13,7 @@ Detailed route
 --------------
 
 The router converged in fourteen passes and 100 minutes at 12 threads (peak
-memory 46.5 GB), against 3 h 52 min and 1,130 violations for release 1.0,
+memory 47.6 GB, the router's own figure), against 3 h 52 min and 1,130 violations for release 1.0,
 whose route had 85,178 violations after its first pass and 3,770 after its
 seventh. The counts after each pass of b8ec91a were 63,743, 26,558, 24,904,
 3,718, 1,242, 601, 384, 234, 179, 105, 53, 28, 28 and 9::
