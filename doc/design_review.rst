@@ -258,7 +258,7 @@ whether each one passed.
        (d8ec5c0) left its input gates in the north part and made the worst
        path -103.0 ps at the global route, so it was taken back. The global
        route of b8ec91a, with the register in the north part again, ends at
-       -6.9 ps setup on one fill endpoint, and the merge paths meet by 9.1 ps
+       -6.9 ps setup on one fill endpoint only, so the merge paths meet
        (runs/region-buffers-grt.rst).
      - Sign-off's setup on the read-register to merge paths in the routed
        run of b8ec91a
@@ -335,7 +335,8 @@ whether each one passed.
        and diverged (GPL-0307), with that rule alone as well (build t32 in
        runs/region-buffers-grt.rst), so the rule was taken back. The routed
        run of b8ec91a then measured 4.42% on VSS and 2.60% on VDD at buffers
-       on those rail ends, up to 11.4 um past the last stack
+       on those rail ends, which in the west channel ran about 11.6 um past
+       the last stack column (41.7 um in ``make wiring-budget``)
        (runs/region-buffers-routed.rst). Each channel's VSS rail is now
        joined on M1 and M2 to the region's VSS rail in its row, and each
        channel's VDD rail has its end stack again, in rows whose M6 tracks

@@ -1321,4 +1321,4 @@ input 6.1 to 17.0 ps short of hold. Its static drop reached 4.42% on VSS and
 2.60% on VDD at channel rail ends that had no stack, against the 2.4% that
 the block may take (record region-buffers-routed). The detailed router's
 peak memory on that run was 47.6 GB at 12 threads, all that the machine
-has, so detailed routing runs alone.
+has, so run detailed routing with nothing else beside it.

@@ -153,8 +153,8 @@ $region_gate setPlacementStatus PLACED
 dict set vgu_trunk_drivers region clk_trunk_region_0
 
 # Give the trunk nets twice the spacing, and twice the width on M5 to M7. At twice the width on M4 as well, the
-# trunk's short M4 pieces between its M3 and M5 runs left shapes that are not rectangles (9 Rect Only markers on
-# three trunk nets after the last pass of b8ec91a's route, the only residue there).
+# trunk's short M4 pieces left shapes that are not rectangles (9 Rect Only markers on three trunk nets after the
+# last pass of b8ec91a's route, the only residue there).
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M2:M7 *2}
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]]} {

@@ -75,7 +75,7 @@ proc faces_region {lx ux x} {
 # Return how far from a rail's end at x its end stack stands, or -1 for none. VSS keeps its stacks 1.08 um
 # further in than the power nets, so that no column holds stacks on every rail. At the core's west and east
 # edges above the columns, where the request and result pins lie, the stacks stand 1.5 and 2.58 um in, which
-# leaves a pin's M6 wire room to change layer before the first pad: at 0.3 um they blocked 889 of 1,060 M6
+# leaves a pin's M6 wire room to change layer before the first pad: at 0.3 and 1.38 um they blocked 889 of 1,060 M6
 # tracks in front of the result pins (make wiring-budget on the global route of b8ec91a). A VSS rail that faces
 # the region gets no stack, since it is joined to the region's VSS rail instead.
 proc end_stack_inset {net_name lx ux x} {
@@ -169,8 +169,9 @@ foreach net_name {VDD VDDG VSS} {
   # takes away the column that the 9.5 um rule put between the rail-end stacks and the first VDDG strap.
   #
   # A channel's VSS rail that ends at the region's edge is joined on M1 and M2 to the region's VSS rail in the
-  # same row, 0.22 um away, and gets no stack there. Without either, such rails hung up to 11.4 um past their
-  # last stack, and the drop at the buffers on their ends reached 4.42% (sign-off of b8ec91a). A channel's VDD
+  # same row, across the gap between their rows, and gets no stack there. Without either, the west channel's rails
+  # ran about 11.6 um past their last stack column (41.7 um), and the drop at the buffers on their ends reached
+  # 4.42% (sign-off of b8ec91a). A channel's VDD
   # rail keeps its end stack there: VDD rails lie in the rows of the region's VDDG rails, so these stacks block
   # the M6 tracks that the region's own VDDG end stacks block already, and the VDD drop had reached 2.60%
   # without them.

@@ -109,10 +109,7 @@ Global route of b8ec91a
      - spread, 46.8 to 140.4 um
      - median y 207.4 um, 420 bits above the columns' top
 
-The next worst setup endpoints after ``east_valid`` are a fill input
-register and merge register bits at +9.1 ps, and the next hold endpoint
-meets by 2.8 ps (``report_checks`` on the stage's database with the scaled
-wires). The merge register sits beside the completion register again, as on
+The merge register sits beside the completion register again, as on
 f333a56, and its paths now meet: the buffers, not the register's height,
 made the long joins.
 

@@ -23,8 +23,8 @@ seventh. The counts after each pass of b8ec91a were 63,743, 26,558, 24,904,
 
 All nine are Rect Only markers on M4 on three clock trunk nets
 (``clk_trunk_west_1_net``, ``clk_trunk_west_2_net``,
-``clk_trunk_east_1_net``), at short M4 pieces between the trunk's M3 and M5
-runs, where the trunk's rule doubles the wire width.
+``clk_trunk_east_1_net``), at short M4 pieces of the trunk, where the
+trunk's rule doubles the wire width.
 
 Sign-off
 --------
@@ -78,7 +78,9 @@ VSS point is a buffer at (52.38, 127.44) um, in the west channel 0.9 um from
 the region, and the worst VDD point is a clock buffer of the north branch at
 (117.72, 215.73) um, beside the region's east edge above the east column.
 Both sit at the end of a rail that the grid of 0c56999 leaves without an end
-stack, since those stacks had walled the region's edges. So DR-26 is
+stack (in the west channel the last VSS stack column stands at 41.7 um,
+about 11.6 um from the region's edge, in ``make wiring-budget`` on the global
+route), since those stacks had walled the region's edges. So DR-26 is
 confirmed and reaches VDD as well: a large buffer near the end of such a
 rail draws its current along the rail from the last stack. The grid of
 df01dfb also drops the rail-end stacks at the core's west and east edges
@@ -98,7 +100,7 @@ What follows
 * The rail ends at the region's edges need current again without the wall
   that made global placement diverge (t32) and the router's residue of
   release 1.0. From 8050851 each channel's VSS rail is joined on M1 and M2
-  to the region's VSS rail in its row (the rails end 0.22 um apart), so it
+  to the region's VSS rail in its row across the gap between their rows, so it
   needs no stack, and each channel's VDD rail has its end stack back, in the
   rows of the region's VDDG rails, whose end stacks block the same M6 tracks.
   The rails at the core's edges get their stacks 1.5 and 2.58 um in instead

@@ -136,6 +136,20 @@ last passes took up to 29 minutes each. The run records in `runs/` give the
 details, and `signoff/pending` lists every check that is not yet met, with
 its figure.
 
+The first table gives release 1.0. The routed runs since then
+(runs/region-buffers-routed.rst) stand against the targets that they
+change as follows; `signoff/pending` lists each open item with its figure.
+
+| Target (specification) | b8ec91a (t30) | df01dfb with 141af48's trunk rule (t35) | State |
+|---|---|---|---|
+| Core clock setup at SS | +3.6 ps, met in every mode | +9.6 ps, met | met |
+| Hold at every corner | one fill input, -6.1 / -11.6 / -17.0 ps at SS / TT / FF | fill inputs, -7.7 / -7.3 / -10.8 ps | not met |
+| Routing clean (signals on M1 to M7) | 9 router violations, no short | 2, one an M3 short (lvs 1 short) | not met |
+| drc | 4 markers | 0 | met on t35 |
+| Slew 320 ps, clock-pin slew 60 ps | 17 pins; clock pins 6 at 78.9 ps | 0; clock pins 13 at 85.0 ps | slew met; clock-pin slew not met |
+| Static IR drop (sign-off's bar 2.4%) | VSS 4.42%, VDD 2.60%, VDDG 0.95% | VSS 3.10%, VDD 3.22%, VDDG 0.98% | not met; the grid of 8050851 is not routed |
+| Isolation, reset and scan shift checks on the final netlist | pass | pass | met |
+
 ## Hand-off views
 
 `make handoff` writes these views into `build/handoff/` from the final
