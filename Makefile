@@ -31,18 +31,21 @@ signoff-early: place
 # Build to GDS, then run the whole sign-off and the project's own checks on the final design. Every check runs,
 # and the target fails at the end if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/vgu
+SIGNOFF_FILL_OUT := $(BUILD)/signoff/vgu-fill
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 signoff:
 	$(MAKE) --no-print-directory final
 	@status=0; \
 	for step in "$(MAKE) --no-print-directory bumps" \
 	            "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)" \
+	            "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only power,ir -D power_window=fill --out $(SIGNOFF_FILL_OUT)" \
 	            "$(MAKE) --no-print-directory check-final" \
 	            "$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) CHAINS=$(FLOW_RESULTS)/vgu_scan_chains.txt" \
 	            "scripts/reset_check.sh $(FINAL_NETLIST)" \
 	            "scripts/isolation_check.sh $(FINAL_NETLIST)" \
 	            "$(MAKE) --no-print-directory upf-check" \
-	            "$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT)"; do \
+	            "$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT)" \
+	            "$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_FILL_OUT) IR_MAPS=$(BUILD)/ir-fill"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { echo "signoff: FAILED $$step"; status=1; }; \
 	done; \

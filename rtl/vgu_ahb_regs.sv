@@ -43,6 +43,10 @@ module vgu_ahb_regs
   localparam logic [9:0] BIST_CTRL_INDEX = 10'd5;
   localparam logic [9:0] BIST_STATUS_INDEX = 10'd6;
 
+  logic                 bus_frst_n;
+  logic                 bus_rst_n;
+  logic                 status_frst_n;
+  logic                 status_rst_n;
   logic                 fabric_handshake_rst_n;
   logic                 core_handshake_rst_n;
 
@@ -58,8 +62,6 @@ module vgu_ahb_regs
 
   logic                 clear_want;
   logic                 clear_idle;
-  logic                 clear_hold;
-  logic                 clear_fresh;
   logic                 clear_event;
   logic                 start_want;
   logic                 start_idle;
@@ -93,23 +95,44 @@ module vgu_ahb_regs
   logic [7:0]           view_bist_fail;
   logic                 shown_bist_busy;
 
+  // Take both resets at a clock edge in each domain. The reset synchronisers clear their outputs
+  // at any point of the cycle, so flops fed straight from them could take a reset one edge apart,
+  // which would end a bus transfer that the master did not see end or raise a handshake event.
+  vgu_sync #(
+    .WIDTH (2)
+  ) u_bus_reset_sync (
+    .clk   (fclk),
+    .rst_n (1'b1),
+    .d     ({fabric_rst_n, fabric_frst_n}),
+    .q     ({bus_rst_n, bus_frst_n})
+  );
+
+  vgu_sync #(
+    .WIDTH (2)
+  ) u_status_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({core_rst_n, core_frst_n}),
+    .q     ({status_rst_n, status_frst_n})
+  );
+
   // Reset every handshake half when either reset is asserted
-  assign fabric_handshake_rst_n = fabric_frst_n & fabric_rst_n;
-  assign core_handshake_rst_n = core_rst_n & core_frst_n;
+  assign fabric_handshake_rst_n = bus_frst_n & bus_rst_n;
+  assign core_handshake_rst_n = status_rst_n & status_frst_n;
 
   // Stall the bus while either reset is held
-  assign hreadyout = fabric_frst_n & fabric_rst_n;
+  assign hreadyout = bus_frst_n & bus_rst_n;
   assign hresp = 1'b0;
 
-  // Register the address phase
+  // Register every address phase, also one that comes while this slave stalls in reset
   assign transfer = hsel & hready & htrans[1];
 
   always_ff @(posedge fclk) begin
-    if (!fabric_frst_n) begin
+    if (!bus_frst_n) begin
       write_q <= 1'b0;
       read_q <= 1'b0;
       index_q <= '0;
-    end else if (hreadyout) begin
+    end else if (hready) begin
       write_q <= transfer & hwrite & (hsize == 3'd2);
       read_q <= transfer & ~hwrite;
       index_q <= haddr[11:2];
@@ -123,7 +146,7 @@ module vgu_ahb_regs
   assign write_start = write_commit && index_q == BIST_CTRL_INDEX && hwdata[0] && !shown_bist_busy;
 
   always_ff @(posedge fclk) begin
-    if (!fabric_frst_n) begin
+    if (!bus_frst_n) begin
       gather_en <= 1'b1;
     end else if (write_config) begin
       gather_en <= hwdata[0];
@@ -186,24 +209,7 @@ module vgu_ahb_regs
     .dst_event (snapshot_event)
   );
 
-  // Hide stale status after a clear or a start until a snapshot requested after it returns
-  always_ff @(posedge fclk) begin
-    if (!fabric_handshake_rst_n) begin
-      clear_hold <= 1'b0;
-      clear_fresh <= 1'b0;
-    end else if (write_clear) begin
-      clear_hold <= 1'b1;
-      clear_fresh <= 1'b0;
-    end else begin
-      if (snapshot_done && clear_fresh) begin
-        clear_hold <= 1'b0;
-      end
-      if (snapshot_idle) begin
-        clear_fresh <= clear_hold & ~clear_want & clear_idle;
-      end
-    end
-  end
-
+  // Show BIST busy from a start until a snapshot requested after it returns
   always_ff @(posedge fclk) begin
     if (!fabric_handshake_rst_n) begin
       start_hold <= 1'b0;
@@ -223,7 +229,7 @@ module vgu_ahb_regs
 
   // Keep the fault status in the core clock
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!status_rst_n) begin
       fault_valid <= 1'b0;
       fault_tag <= '0;
       fault_index <= '0;
@@ -250,19 +256,10 @@ module vgu_ahb_regs
     end
   end
 
-  // Hold a snapshot of the core status while it crosses. Only rst_n clears it, because the
-  // fabric side can still be taking it in the cycle in which frst_n is asserted.
+  // Hold a snapshot of the core status while it crosses. It has no reset, so that it changes only
+  // on a snapshot event and never while the fabric side takes it; the view resets on its own side.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      snap_fault_valid <= 1'b0;
-      snap_fault_tag <= '0;
-      snap_fault_index <= '0;
-      snap_fault_count <= '0;
-      snap_power <= 3'b010;
-      snap_bist_busy <= 1'b0;
-      snap_bist_done <= 1'b0;
-      snap_bist_fail <= '0;
-    end else if (snapshot_event) begin
+    if (snapshot_event) begin
       snap_fault_valid <= fault_valid;
       snap_fault_tag <= fault_tag;
       snap_fault_index <= fault_index;
@@ -277,7 +274,7 @@ module vgu_ahb_regs
   // Take the snapshot into the fabric clock once acknowledged. Only rst_n clears it, so that the
   // first reads after frst_n alone show the last status taken rather than reset values.
   always_ff @(posedge fclk) begin
-    if (!fabric_rst_n) begin
+    if (!bus_rst_n) begin
       view_fault_valid <= 1'b0;
       view_fault_tag <= '0;
       view_fault_index <= '0;
@@ -311,12 +308,12 @@ module vgu_ahb_regs
         read_value[0] = gather_en;
       end
       FAULT_STATUS_INDEX: begin
-        read_value[0] = view_fault_valid & ~clear_hold;
-        read_value[13:8] = clear_hold ? '0 : view_fault_tag;
-        read_value[19:16] = clear_hold ? '0 : view_fault_index;
+        read_value[0] = view_fault_valid;
+        read_value[13:8] = view_fault_tag;
+        read_value[19:16] = view_fault_index;
       end
       FAULT_COUNT_INDEX: begin
-        read_value[15:0] = clear_hold ? '0 : view_fault_count;
+        read_value[15:0] = view_fault_count;
       end
       POWER_STATUS_INDEX: begin
         read_value[2:0] = view_power;
