@@ -248,7 +248,7 @@ and 11 ``clk`` cycles, with both clocks running.
      - A run goes on. A START not yet taken by the ``clk`` domain is lost.
    * - ``FAULT_STATUS``, ``FAULT_COUNT``
      - Cleared
-     - Not affected
+     - Not affected. A clear not yet taken by the ``clk`` domain is lost.
    * - Power controller
      - Restarts clamped, as above
      - Not affected
@@ -257,20 +257,35 @@ and 11 ``clk`` cycles, with both clocks running.
      - Cleared, so GATHER_EN returns to 1
    * - AHB slave
      - Stalls transfers
-     - Cleared, and stalls transfers
+     - Cleared, and stalls transfers. No address phase may come until the
+       sixth ``fclk`` edge after the release.
    * - Crossings between ``clk`` and ``fclk``
      - Both halves of every handshake cleared
      - Both halves of every handshake cleared
 
 No port accepts a transfer while the logic behind it is in reset.
 ``req_ready`` and ``fill_ready`` fall in the cycle in which ``rst_n`` is
-asserted. After the release a fill can be accepted by the fourth ``clk``
+asserted. After the release a fill can be accepted by the fifth ``clk``
 edge, and ``req_ready`` rises within 26 ``clk`` cycles, the power-up
-included, when ``pwr_down_req`` is low and GATHER_EN is 1. ``hreadyout``
-is 0 while either reset is asserted and rises at the fourth ``fclk`` edge
-after the later release. This departs from the usual AHB practice, so make
-sure that your interconnect and fabric master tolerate a slave that stalls
-during reset.
+included, when ``pwr_down_req`` is low and GATHER_EN is 1.
+
+``hreadyout`` is still 1 at the first two ``fclk`` edges after either reset
+is asserted (three when the assertion comes close enough to an edge for the
+synchronizer to miss it), and the stall begins at the next edge. A transfer
+whose data phase ends before that edge is performed. After the later release
+``hreadyout`` is 1 again by the sixth ``fclk`` edge. This departs from the
+usual AHB practice, so make sure that your interconnect and fabric master
+tolerate a slave that stalls during reset. Under ``rst_n`` alone a transfer
+put up during the stall waits and is performed after the release.
+
+``frst_n`` is the reset of the unit's AHB-Lite interface. From its assertion
+until the sixth ``fclk`` edge after its release, you must not give the unit
+an address phase (``hsel`` and ``hready`` at 1 with NONSEQ or SEQ), because
+the slave's address-phase registers are held in reset and such a transfer
+can be lost. A fabric manager released by ``frst_n`` at the same time must
+therefore wait before it addresses the unit. The transfer in its data phase
+when ``frst_n`` is asserted is still performed with zero wait states. The
+interface gives the edges under AHB-Lite registers.
 
 The miss logic
 --------------
@@ -318,6 +333,9 @@ Clocks
      - 10 ns each
      - Scan shift, with ``scan_en`` and ``test_mode`` at 1 and both resets
        held released
+
+Outside reset, either clock may be stopped while the other runs, and the
+crossings resume when it restarts.
 
 Clock insertion delay
 ---------------------
@@ -452,8 +470,7 @@ pass or fail for each macro. Run it as follows:
 
 #. Have the miss logic invalidate every line held in the unit.
 #. Write 1 to ``BIST_CTRL.START`` (offset 0x014) with a 32-bit write
-   (``hsize`` = 2). A START written while a run is requested or running is
-   ignored.
+   (``hsize`` = 2). A START written while BUSY reads 1 is ignored.
 #. Poll ``BIST_STATUS`` (offset 0x018) until BUSY (bit 0) reads 0. BUSY reads
    1 from the data phase after the START write until the result of this run
    has reached the ``fclk`` domain, so you never see the previous run's

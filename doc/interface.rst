@@ -304,19 +304,23 @@ its bank for the cycle in which it is written, and a read of that bank waits
 one cycle.
 
 ``fill_ready`` comes from a flip-flop and is ANDed at the port with the output
-of the ``clk`` reset synchronizer. It is 0:
+of the ``clk`` reset synchronizer. It is 0 in the following cycles and 1 in
+all others:
 
 * in the cycle after each accepted fill, so at most one fill is accepted in
   any two cycles,
 * while a fill waits in the fill input register (see below),
-* while a BIST run is requested or running,
-* while ``rst_n`` is asserted and until its synchronizer releases.
+* while a BIST run is requested or running, from the edge after the request
+  reaches the ``clk`` domain to the edge after the run ends,
+* from the assertion of ``rst_n`` until the first edge after its synchronizer
+  releases.
 
-A fill is held in the fill input register while a gather accepted before it,
-including one still in the request buffer, has an unread active element on the
-fill's bank and row. An element is unread until the bank scheduler picks its
-line. The held fill never blocks the gathers it waits for, so it is always
-written in the end. Fills are accepted and written while VDDG is off.
+A fill is held in the fill input register while a gather accepted before it
+has an active element on the fill's bank and row while it waits in the
+request buffer, or a live element there whose line the bank scheduler has not
+yet picked once it has left the buffer. The held fill never blocks the
+gathers it waits for, so it is always written in the end. Fills are accepted
+and written while VDDG is off.
 
 Ordering and conflicts
 ======================
@@ -356,7 +360,8 @@ or resource.
    * - A fill and a read of one bank in the same cycle
      - The fill takes the bank and the read waits one cycle. Only the latency
        shows it.
-   * - A fill or a request offered while a BIST run is requested or running
+   * - A fill or a request offered once the readies have fallen for a BIST
+       run
      - It is not accepted until the run is done. Fills and gathers accepted
        earlier complete before the March test starts (see Memory BIST).
    * - A request offered during a power-down, or with VDDG off
@@ -374,7 +379,7 @@ or resource.
      - ``req_ready`` stays 0 until the run is done.
    * - ``pwr_down_req`` changes during a power-down or power-up sequence
      - The change takes effect when the sequence ends.
-   * - ``BIST_CTRL.START`` written while a run is requested or running
+   * - ``BIST_CTRL.START`` written while ``BIST_STATUS.BUSY`` reads 1
      - The write is ignored.
    * - ``CONFIG.GATHER_EN`` cleared while requests arrive
      - Gathers already accepted complete. ``req_ready`` falls once the write
@@ -383,7 +388,10 @@ or resource.
      - The clear takes effect at one ``clk`` edge. A result sampled before
        that edge is cleared. A result sampled at that edge or later counts
        after the clear, so a faulting result at that edge leaves VALID at 1
-       and COUNT at 1.
+       and COUNT at 1. Reads of ``FAULT_STATUS`` and ``FAULT_COUNT`` show
+       only states that the ``clk`` domain has had. Until a status snapshot
+       taken after that edge reaches the ``fclk`` domain, they show the
+       status from before the clear.
 
 Latency and throughput
 ======================
@@ -426,16 +434,38 @@ is ignored. Only 32-bit writes (``hsize`` = 2) change a register. A write of
 any other size is ignored. A read returns the whole word. Unmapped addresses
 read 0 and ignore writes.
 
-``hreadyout`` is 0 while ``frst_n`` or ``rst_n`` is asserted and until the
-synchronizer of each in the ``fclk`` domain has released it. It is 1 from the
-fourth ``fclk`` edge after the later of the two resets is released. A
-transfer whose address phase comes while the slave is in reset waits and then
-completes with zero wait states.
+Each reset reaches the slave through its reset synchronizer and a further
+two-flop synchronizer on ``fclk``. After ``rst_n`` or ``frst_n`` is asserted,
+``hreadyout`` is still 1 at the first and second ``fclk`` edge and is 0 from
+the third edge while the reset is held (from the fourth when the assertion
+comes so close to an edge that the synchronizer misses it). The stall begins
+at that edge, and a transfer whose data phase ends before it is performed.
+After the later of the two resets is released, ``hreadyout`` is 1 from the
+fifth ``fclk`` edge (from the sixth when the release comes that close to an
+edge).
 
 This departs from the usual AHB practice of driving HREADYOUT high during
 reset. The slave keeps it low because no transfer is accepted while the logic
 behind the port is in reset. When you integrate the unit, make sure that the
 interconnect and the fabric master tolerate a slave that stalls during reset.
+
+Under ``rst_n`` alone the slave registers every address phase in which
+``hsel`` and ``hready`` are 1, including one that comes while its own
+``hreadyout`` is 0 (``hready`` can be 1 while another slave ends its data
+phase). Such a transfer waits and is performed when ``hreadyout`` rises. A
+BIST START or a ``FAULT_STATUS`` clear performed at the edges before the
+stall is undone by the reset of the ``clk`` domain, which aborts a run and
+clears the fault status, so no run follows the release.
+
+``frst_n`` is the reset of this AHB-Lite interface, and it holds the slave's
+address-phase registers in reset. From the assertion of ``frst_n`` until the
+sixth ``fclk`` edge after its release, the unit must not be given an address
+phase (``hsel`` and ``hready`` at 1 with NONSEQ or SEQ). The transfer in its
+data phase when ``frst_n`` is asserted still ends at the next ``fclk`` edge
+with ``hreadyout`` at 1 and is performed. An address phase at the last edge
+before the stall, or at a later edge before ``hreadyout`` is 1 again, is
+lost, and its data phase ends OKAY after the release without reading or
+writing a register.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +574,8 @@ Bits not listed, ``CONFIG[31:1]`` among them, read 0 and ignore writes.
      - 0
      - START
      - WO
-     - Writing 1 requests a BIST run. The write is ignored while a run is
-       requested or running.
+     - Writing 1 requests a BIST run. The write is ignored while
+       ``BIST_STATUS.BUSY`` reads 1.
    * - ``BIST_STATUS``
      - 0
      - BUSY
@@ -568,11 +598,22 @@ Bits not listed, ``CONFIG[31:1]`` among them, read 0 and ignore writes.
        that the macro failed. The field reads 0 from the start of a run
        until DONE is 1, and then holds the run's result.
 
+In a power-down ``POWER_STATUS`` reads 0x1, then 0x5 while the unit drains,
+0x4 once the clamps are closed and 0x2 when the acknowledge rises. In a
+power-up it reads 0x2, then 0x6, then 0x1, when the clamps open and the
+acknowledge falls at one edge. A read can miss a value that lasts less than
+the status crossing bound below.
+
 The status registers (0x008 to 0x018) are kept in the ``clk`` domain and
 reach the ``fclk`` domain through a handshake. A status register shows an
 event in the ``clk`` domain at most 25 ns plus 2 ``clk`` cycles after it. A
-write to ``CONFIG``, and the clear of ``FAULT_STATUS``, reach the ``clk``
-domain within 10 ``fclk`` cycles (25 ns).
+read returns the status as it stands at the ``fclk`` edge that ends its
+address phase, and the bound is measured to that edge. Across a reset the
+bound counts from the release. Until then a read after ``frst_n`` alone shows
+the last status taken before the reset, and a read after ``rst_n``, or one
+that waits through it, shows the reset values. A write to ``CONFIG``, and the
+clear of ``FAULT_STATUS``, reach the ``clk`` domain within 10 ``fclk`` cycles
+(25 ns).
 
 Power control
 =============
@@ -591,7 +632,8 @@ four-phase handshake:
 
 When ``pwr_down_req`` rises, the unit:
 
-#. stops accepting requests,
+#. stops accepting requests (``req_ready`` is 0 from the fifth ``clk`` edge
+   after the rise at the latest),
 #. drains every accepted gather and returns its result,
 #. closes the clamps,
 #. asserts the region's reset,
@@ -612,7 +654,8 @@ When ``pwr_down_req`` falls, the unit:
 #. lowers ``pwr_down_ack``.
 
 ``pwr_down_ack`` falls within 26 ``clk`` cycles of the fall of
-``pwr_down_req``, and accepting may then resume. Every signal that leaves the
+``pwr_down_req``, and accepting may then resume. ``req_ready`` can rise one
+``clk`` cycle after ``pwr_down_ack`` falls. Every signal that leaves the
 region passes an AND-to-0 clamp, so ``req_ready`` and every ``res_*`` output
 are 0 while the clamps are closed.
 
@@ -659,7 +702,8 @@ Resets
 
 Both resets are asserted asynchronously and released through two-flop
 synchronizers. Each must be held low for at least 10 ns (4 ``fclk`` cycles,
-11 ``clk`` cycles), with both clocks running.
+11 ``clk`` cycles), with both clocks running. Outside reset, either clock may
+be stopped while the other runs, and the crossings resume when it restarts.
 
 .. list-table::
    :header-rows: 1
@@ -679,11 +723,12 @@ synchronizers. Each must be held low for at least 10 ns (4 ``fclk`` cycles,
      - Not affected
    * - BIST
      - A run is aborted. DONE and FAIL are cleared.
-     - A run is not affected. A START written but not yet taken by the
-       ``clk`` domain is lost.
+     - A run is not affected, and no run is started. A START written but
+       not yet taken by the ``clk`` domain is lost.
    * - ``FAULT_STATUS``, ``FAULT_COUNT``
      - Cleared
-     - Not affected
+     - Not affected. A clear written but not yet taken by the ``clk`` domain
+       is lost.
    * - Power controller
      - Restarts clamped (see Power control)
      - Not affected
@@ -691,8 +736,10 @@ synchronizers. Each must be held low for at least 10 ns (4 ``fclk`` cycles,
      - Keeps its value
      - Cleared (GATHER_EN back to 1)
    * - AHB slave
-     - Stalls transfers (see AHB-Lite registers)
-     - Cleared, and stalls transfers
+     - Stalls transfers, and performs one that waits (see AHB-Lite
+       registers)
+     - Cleared, and stalls transfers. No address phase may come until the
+       sixth ``fclk`` edge after the release (see AHB-Lite registers).
    * - Crossings between ``clk`` and ``fclk``
      - Both halves of every handshake are cleared
      - Both halves of every handshake are cleared
@@ -706,8 +753,9 @@ No port accepts a transfer while the logic behind it is in reset.
 * ``req_ready`` and ``fill_ready`` fall in the cycle in which ``rst_n`` is
   asserted, not at the next edge, and stay 0 until the ``clk`` reset
   synchronizer releases.
-* After the release, a fill can be accepted at the fourth ``clk`` edge at the
-  latest, unless BIST or another cause under Fill port holds ``fill_ready``
+* After the release, a fill can be accepted at the fourth ``clk`` edge, or at
+  the fifth when the release comes so close to an edge that the synchronizer
+  misses it, unless BIST or another cause under Fill port holds ``fill_ready``
   low.
 * ``req_ready`` stays 0 until the power-up sequence that follows the reset
   has ended. With ``pwr_down_req`` low and GATHER_EN at 1 it rises within 26
@@ -718,14 +766,16 @@ No port accepts a transfer while the logic behind it is in reset.
 
 A result whose ``res_valid`` is already high when ``rst_n`` is asserted is
 still sampled by the register file at the next edge, at which the result
-register clears. No later result of a gather that was in flight appears.
+register clears. It is not counted in ``FAULT_STATUS`` or ``FAULT_COUNT``.
+No later result of a gather that was in flight appears.
 
 Test mode and scan
 ==================
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. With ``test_mode`` at 1
 the clamps are open, the region's reset is released and the reset
-synchronizers are bypassed. ``scan_en`` drives the test enable of the clock
+synchronizers are bypassed, except the two flip-flops on each clock that take
+the resets into the AHB registers. ``scan_en`` drives the test enable of the clock
 gates.
 
 There are 15 scan chains. Each holds registers of one power domain and one

@@ -175,10 +175,12 @@ buffer entry and the decode register keep an older bit, which is set for every
 gather held at the edge at which a fill is accepted. A gather accepted at the
 same edge is younger and sees the fill. The region compares the held fill's
 bank and row with the lines of the gathers marked older and drives
-``fill_block`` while one of them has a live element on that line that the
-scheduler has not yet picked. A picked element no longer holds the fill,
-because the read from the pick register comes at least one edge before the
-fill's write.
+``fill_block`` while one of them still needs the line, by the hold rule given
+under Fill port in the interface. A request buffer entry is matched on its
+active elements, since its live mask is decoded only at the next stage, and
+the decode register on its pending leaders. A picked element no longer holds
+the fill, because the read from the pick register comes at least one edge
+before the fill's write.
 
 When no older gather needs the line, the fill moves to the staging register,
 and in that cycle the scheduler leaves its bank alone. The scheduler avoids
@@ -273,6 +275,13 @@ The ``fclk`` side keeps ``BIST_STATUS.BUSY`` at 1 from the START write until a
 status snapshot arrives that was taken after the ``clk`` domain took the
 START. Clearing it when the START handshake completes would let software read
 BUSY at 0 with DONE and FAIL of the previous run.
+
+A ``FAULT_STATUS`` clear has no such hold on the ``fclk`` side. Reads of
+``FAULT_STATUS`` and ``FAULT_COUNT`` come from the last snapshot, so after a
+clear they show the status from before it until a snapshot taken after the
+clear's ``clk`` edge arrives. Reading 0 from the write on would show a state
+that the ``clk`` domain may never have had, because a faulting result sampled
+at the clear's edge leaves VALID and COUNT at 1.
 
 Clocking
 ========
@@ -405,11 +414,23 @@ between the clocks are as follows.
      - Two-flop synchronizer
    * - ``rst_n``, ``frst_n``
      - async to both
-     - Reset synchronizers in each domain
+     - Reset synchronizers in each domain, and for the AHB registers a
+       two-flop synchronizer after them on each clock
 
-Each handshake is reset from both sides, so a reset of one domain alone leaves
-no handshake half done. Every crossing path is constrained to one core period,
-the specification's maximum delay of 943 ps.
+A reset synchronizer's output falls at any point of a cycle, so flops fed
+from it directly can take the reset one edge apart. In ``vgu_ahb_regs`` each
+reset is therefore taken at an edge of each clock by a further two-flop
+synchronizer (``u_bus_reset_sync`` on ``fclk`` and ``u_status_reset_sync`` on
+``clk``, each for both resets) before it reaches the AHB slave, the status and
+the handshakes. These resets drive ``hreadyout``, the address-phase registers
+and the write commit, ``CONFIG``, the status view on ``fclk``, the fault
+status on ``clk`` and both halves of every handshake. No transfer or
+handshake event can then come from a reset that some of these flops have
+taken and others have not. The status snapshot on ``clk`` has no reset and
+changes only at a snapshot event, so it never changes while the ``fclk`` side
+takes it. Each handshake is reset from both sides, so a reset of one domain
+alone leaves no handshake half done. Every crossing path is constrained to
+one core period, the specification's maximum delay of 943 ps.
 
 The unit has three modes. ``func`` runs both clocks with VDDG on, ``func_off``
 has VDDG switched off with the region's clock stopped, and ``shift`` runs
@@ -763,7 +784,9 @@ of the VDDG chains pass an AND clamp on ``iso_n``, which is open in
 ``frst_n`` are held released, and both clocks run at 10 ns. Since
 ``test_mode`` bypasses the reset synchronizers, each reset reaches the
 registers of both clocks directly, and a reset that moved during shift would
-clear the chains. Each scan flip-flop has only an inverting output, so a chain of
+clear the chains. The two-flop synchronizers that take the resets into the AHB
+registers are not bypassed. They are scan flip-flops, so in test mode those
+registers take their resets from the chains. Each scan flip-flop has only an inverting output, so a chain of
 L flip-flops returns its input L cycles later, inverted when L is odd.
 
 Budgets
