@@ -25,3 +25,8 @@ export VGU_SCAN_MAX_LENGTH = 510
 # where the buffer trees are built.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
+
+# Take smaller Nesterov steps than the stock 1.05. At 1.05 the group outside the region turned back up near
+# overflow 0.2 after a routability step and the placer stopped with GPL-0307; at 1.02 both groups converge to
+# the overflow target, in about twice the iterations.
+export MAX_PLACE_STEP_COEF = 1.02
