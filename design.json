@@ -69,7 +69,8 @@
       "+test=bist +seed=7",
       "+test=power +seed=8",
       "+test=reset +seed=9",
-      "+test=reset_random +seed=10"
+      "+test=reset_random +seed=10",
+      "+test=ahb_reset +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

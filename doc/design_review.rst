@@ -12,7 +12,9 @@ estimate. DR-20 to DR-30 come from a review of the floorplan and grid
 change toward release 1.1 (the region's north extension, the pins above the
 columns, the grid's stacks and the wiring budget), in which three readers
 each looked for one kind of fault: ordinary operation, limits and mode
-changes, and budgets.
+changes, and budgets. DR-31 to DR-35 are faults of the AHB slave, the
+crossings and the sign-off configuration that were found after the first
+routed runs of that change, each with the case that shows it.
 
 A serious finding breaks the function, a limit or the sign-off. A minor one is
 a budget or a statement that was wrong or incomplete. Tests are named by their
@@ -381,3 +383,53 @@ whether each one passed.
      - None. The outline is the locked limit, and the utilization is
        reported as measured.
      - ``make check-floorplan`` and sign-off's placement figures
+   * - DR-31
+     - On a segment with a second slave, ``hready`` is 1 while this unit
+       stalls under ``rst_n`` alone. A write to ``CONFIG`` put up then was
+       not registered, because the address phase loaded only while the
+       unit's own ``hreadyout`` was 1, and its data phase ended OKAY after
+       the release without a write. A read of ``ID`` returned 0.
+     - Serious
+     - The address-phase registers load whenever ``hready`` is 1.
+     - ``+test=ahb_reset``, part 1
+   * - DR-32
+     - A read right behind a ``FAULT_STATUS`` clear returned COUNT 0 before
+       the clear had reached the ``clk`` domain, so the 2 to 4 faulting
+       results sampled between that read and the clear's edge were counted
+       neither before nor after it.
+     - Serious
+     - Reads show the last snapshot of the ``clk`` domain's status, so the
+       status from before the clear stands until a snapshot taken after the
+       clear's edge arrives.
+     - ``+test=ahb_reset``, part 2
+   * - DR-33
+     - ``frst_n`` alone asserted about 40 ps before a ``clk`` edge. The
+       ``clk`` half of each handshake took the reset from the synchronizer's
+       asynchronous output, so its request flop could take it one edge
+       before the acknowledge flop, which raised one handshake event: a
+       March C- run that wiped the banks, or a clear of the fault status.
+     - Serious
+     - Both resets are taken at an edge of each clock by a two-flop
+       synchronizer before they reach the handshakes, the fault status, the
+       status view and the AHB slave.
+     - ``+test=ahb_reset``, part 3
+   * - DR-34
+     - ``rst_n`` alone asserted 43 ps before the ``fclk`` edge that ends a
+       write's data phase. ``hreadyout`` fell between edges, so the master
+       could see the write end while the slave's registers saw the stall:
+       the write was lost and the next transfer's data went to its address.
+     - Serious
+     - ``hreadyout``, the address phase and the write commit come from the
+       edge-taken resets of DR-33, so ``hreadyout`` changes only after an
+       ``fclk`` edge and a transfer that ends before the stall is performed.
+     - ``+test=ahb_reset``, part 4, and the testbench's check of
+       ``hreadyout`` at every reset
+   * - DR-35
+     - The static drop was judged only in the gather window without fills,
+       while the requirements take peak draw with fills in the remaining
+       bank cycles. On one earlier grid the window with fills gave the
+       higher VDDG drop.
+     - Minor
+     - ``make signoff`` judges the drop in both windows and fails when
+       either fails.
+     - ``make signoff``, the sign-off runs of both windows

@@ -24,9 +24,9 @@ $(BENCH_BIN): design.json $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES)
 # Run one plusargs entry and judge it by its last line and its error lines
 define bench_run
 	name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); \
-	log=$(BENCH_DIR)/$$name.log; \
+	log=$(or $(3),$(BENCH_DIR))/$$name.log; \
 	start=$$(date +%s%N); \
-	$(BENCH_BIN) $(1) +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	$(or $(2),$(BENCH_BIN)) $(1) +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
 	code=$$?; \
 	seconds=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	last=$$(grep -v '^- ' $$log | grep -v '^%Warning' | tail -1); \
@@ -39,12 +39,30 @@ define bench_run
 	fi
 endef
 
-test: $(BENCH_BIN)
+# Build the reset skew wrapper around the bench, whose runs sign-off takes as an extra bench
+SKEW_TOP := vgu_reset_skew_tb
+SKEW_BIN := $(BENCH_DIR)/skew/V$(SKEW_TOP)
+
+$(SKEW_BIN): design.json $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES) tb/$(SKEW_TOP).sv
+	@mkdir -p $(BENCH_DIR)/skew
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(SKEW_TOP) -Mdir $(BENCH_DIR)/skew -o V$(SKEW_TOP) \
+	  $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES) tb/$(SKEW_TOP).sv > $(BENCH_DIR)/skew/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/skew/build.log; exit 1)
+
+test: $(BENCH_BIN) $(SKEW_BIN)
 	@status=0; \
 	jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/plusargs.txt; \
 	while read -r args; do \
 	  $(call bench_run,$$args); \
 	done < $(BENCH_DIR)/plusargs.txt; \
+	python3 -c 'import sys, tomllib; \
+	  benches = tomllib.load(open("signoff/vgu.toml", "rb"))["extra_bench"]; \
+	  print("\n".join(next(b["plusargs"] for b in benches if b["top"] == sys.argv[1])))' $(SKEW_TOP) \
+	  > $(BENCH_DIR)/skew/plusargs.txt || exit 1; \
+	while read -r args; do \
+	  $(call bench_run,$$args,$(SKEW_BIN),$(BENCH_DIR)/skew); \
+	done < $(BENCH_DIR)/skew/plusargs.txt; \
 	exit $$status
 
 test-one: $(BENCH_BIN)

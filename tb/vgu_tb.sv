@@ -66,6 +66,7 @@ module vgu_tb;
   logic hresp;
   logic [31:0] hrdata;
   logic hready_low;
+  logic hready_other;
 
   // Power and test
   logic pwr_down_req;
@@ -75,8 +76,8 @@ module vgu_tb;
   logic [14:0] scan_in;
   logic [14:0] scan_out;
 
-  // Bus ready follows this slave unless another slave is stalling
-  assign hready = hreadyout && !hready_low;
+  // Bus ready follows this slave unless another slave stalls or ends its own data phase
+  assign hready = hready_other || (hreadyout && !hready_low);
 
   vgu dut (
     .clk(clk),
@@ -153,10 +154,18 @@ module vgu_tb;
     logic [1:0] trans;
     bit sel;
     bit stall;
+    bit other;
   } ahb_op_t;
 
   // Run state
   string test_name;
+
+  // Reset skew at a handshake, applied by the skew wrapper (tb/vgu_reset_skew_tb.sv) with +skew
+  bit skew_wanted;
+  bit skew_clear_side;
+  logic skew_held;
+  event skew_begin;
+  event skew_end;
   int unsigned seed;
   int errors;
   vgu_rng rng;
@@ -252,9 +261,16 @@ module vgu_tb;
   bit fchecks_on;
   int freset_samples;
   int frel_samples;
-  real reset_fall_time;
   real fedge_time;
-  bit hreadyout_recheck;
+  bit reset_held;
+  real reset_start_time;
+  int reset_edges;
+  bit reset_on_edge;
+  bit release_on_edge;
+  bit ready_before_reset;
+  bit last_hreadyout;
+  bit fabric_stall;
+  bit dp_from_stall;
   bit dp_valid;
   bit dp_write;
   logic [11:0] dp_addr;
@@ -305,6 +321,7 @@ module vgu_tb;
     hmastlock = 0;
     hwdata = '0;
     hready_low = 0;
+    hready_other = 0;
     pwr_down_req = 0;
     test_mode = 0;
     scan_en = 0;
@@ -363,9 +380,16 @@ module vgu_tb;
     fchecks_on = 0;
     freset_samples = 0;
     frel_samples = 0;
-    reset_fall_time = -1.0;
-    fedge_time = 0.0;
-    hreadyout_recheck = 0;
+    fedge_time = -1.0;
+    reset_held = 0;
+    reset_start_time = -1.0;
+    reset_edges = 0;
+    reset_on_edge = 0;
+    release_on_edge = 0;
+    ready_before_reset = 0;
+    last_hreadyout = 0;
+    fabric_stall = 0;
+    dp_from_stall = 0;
     dp_valid = 0;
     dp_write = 0;
     dp_addr = '0;
@@ -431,16 +455,17 @@ module vgu_tb;
     $finish;
   end
 
-  // Note resets as they are asserted
+  // Note resets as they are asserted and released
   always @(negedge rst_n) begin
     rst_fell = 1;
-    reset_fall_time = $realtime;
+    note_reset();
   end
 
   always @(negedge frst_n) begin
-    reset_fall_time = $realtime;
+    note_reset();
     regs.fabric_reset();
     config_change_time = $realtime;
+    fabric_stall = 1;
     if (dp_valid) dp_tainted = 1;
     latency.disturb();
 
@@ -451,7 +476,28 @@ module vgu_tb;
     end
   end
 
-  always @(posedge frst_n) config_change_time = $realtime;
+  always @(posedge rst_n) note_release();
+
+  always @(posedge frst_n) begin
+    config_change_time = $realtime;
+    note_release();
+  end
+
+  // Count fclk edges from the first reset of a stall, and note one that meets an edge in the same step
+  function automatic void note_reset();
+    if (reset_held) return;
+    reset_held = 1;
+    reset_start_time = $realtime;
+    reset_edges = 0;
+    reset_on_edge = fedge_time == $realtime;
+    ready_before_reset = last_hreadyout;
+  endfunction
+
+  function automatic void note_release();
+    if (!rst_n || !frst_n) return;
+    reset_held = 0;
+    release_on_edge = fedge_time == $realtime;
+  endfunction
 
   // Sample at each clk edge, then drive the next cycle
   always @(posedge clk) begin
@@ -464,7 +510,6 @@ module vgu_tb;
   always @(posedge fclk) begin
     fclk_sample();
     #(DRIVE_NS);
-    check_hreadyout_settled();
     drive_ahb();
   end
 
@@ -889,25 +934,44 @@ module vgu_tb;
   function automatic void fclk_sample();
     bit in_reset;
     fcycle++;
+    fedge_time = $realtime;
     in_reset = !frst_n || !rst_n;
     if (in_reset) begin
       freset_samples++;
       frel_samples = 0;
+      if (reset_held && $realtime > reset_start_time) reset_edges++;
+      else reset_on_edge = 1;
     end else begin
       frel_samples++;
+      reset_edges = 0;
     end
+
+    // A transfer under frst_n is lost until the slave is ready again
+    if (fabric_stall && frst_n && hreadyout) fabric_stall = 0;
     if (!fchecks_on) begin
       if (freset_samples < 2) return;
       fchecks_on = 1;
     end
-    if (checks_paused) return;
+    if (checks_paused) begin
+      last_hreadyout = 0;
+      return;
+    end
 
-    // Check the slave outputs
+    // Check the slave outputs. Each reset reaches hreadyout through two more fclk flops. An edge in the same
+    // time step as an assertion or a release may or may not take it, so such an edge gets one edge of slack.
     if (hresp !== 1'b0) fail("hresp not OKAY");
-    fedge_time = $realtime;
-    if (in_reset && hreadyout) hreadyout_recheck = 1;
-    if (!in_reset && frel_samples <= 2 && hreadyout) fail("hreadyout high before the reset synchronisers release");
-    if (!in_reset && frel_samples >= 4 && !hreadyout) fail("hreadyout low outside reset");
+    if (in_reset) begin
+      if (reset_edges >= 1 && reset_edges <= 2 && ready_before_reset && !reset_on_edge && !hreadyout) begin
+        fail($sformatf("hreadyout low at fclk edge %0d after a reset was asserted, expected 1 up to the second edge", reset_edges));
+      end
+      if (reset_edges >= 4 && hreadyout) fail($sformatf("hreadyout high at fclk edge %0d of a reset", reset_edges));
+    end else begin
+      if (hreadyout && frel_samples <= (release_on_edge ? 3 : 4)) begin
+        fail($sformatf("hreadyout high at fclk edge %0d after the reset release, expected 0 up to the fourth edge", frel_samples));
+      end
+      if (!hreadyout && frel_samples >= 6) fail("hreadyout low outside reset");
+    end
+    last_hreadyout = hreadyout;
     if (!(dp_valid && !dp_write) && hrdata != 0) fail($sformatf("hrdata %h outside a read data phase", hrdata));
 
     // End a data phase
@@ -920,19 +984,12 @@ module vgu_tb;
       dp_write = hwrite;
       dp_addr = haddr;
       dp_size = hsize;
-      dp_tainted = 0;
+      dp_tainted = fabric_stall;
+      dp_from_stall = !hreadyout;
       dp_id = ap_active ? ap_op.id : -1;
       dp_wdata = ap_active ? ap_op.data : '0;
       ap_taken = 1;
     end
-  endfunction
-
-  // Judge hreadyout high in reset once the edge's time step has settled. A reset asserted in the same
-  // step as the edge clears the synchronisers asynchronously, but the sample can still see the old value.
-  function automatic void check_hreadyout_settled();
-    if (!hreadyout_recheck) return;
-    hreadyout_recheck = 0;
-    if (reset_fall_time != fedge_time || ((!frst_n || !rst_n) && hreadyout)) fail("hreadyout high while a reset is asserted");
   endfunction
 
   function automatic void end_data_phase();
@@ -955,17 +1012,17 @@ module vgu_tb;
         end
       end
     end else begin
-      if (dp_id >= 0) begin
-        ahb_rdata[dp_id] = hrdata;
-        ahb_time[dp_id] = $realtime;
-      end
+      if (dp_id >= 0) ahb_rdata[dp_id] = hrdata;
       if (regs.is_static(dp_addr) && !dp_tainted) begin
         expected = regs.read(dp_addr);
         if (hrdata !== expected) fail($sformatf("read of %h returned %h, expected %h", dp_addr, hrdata, expected));
       end
       if ({dp_addr[11:2], 2'b00} == ADDR_BIST_STATUS) bist_status_seen(hrdata);
     end
-    if (dp_id >= 0) ahb_done_count++;
+    if (dp_id >= 0) begin
+      ahb_time[dp_id] = $realtime;
+      ahb_done_count++;
+    end
   endfunction
 
   // Follow the BIST run through status reads
@@ -1020,6 +1077,7 @@ module vgu_tb;
     end
     ap_taken = 0;
     hready_low = 0;
+    hready_other = 0;
 
     // Hold write data through its data phase
     if (dp_valid && dp_write) hwdata = dp_wdata;
@@ -1040,6 +1098,7 @@ module vgu_tb;
       hwrite = ap_op.write;
       hsize = ap_op.size;
       hready_low = ap_op.stall;
+      hready_other = ap_op.other;
     end else begin
       hsel = 0;
       haddr = 12'(rng.next());
@@ -1208,7 +1267,7 @@ module vgu_tb;
 
   // AHB transfers
   function automatic int ahb_post(bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size,
-                                  logic [1:0] trans, bit sel, bit stall);
+                                  logic [1:0] trans, bit sel, bit stall, bit other = 0);
     ahb_op_t op;
     op.id = ahb_next_id;
     ahb_next_id++;
@@ -1219,6 +1278,7 @@ module vgu_tb;
     op.trans = trans;
     op.sel = sel;
     op.stall = stall;
+    op.other = other;
     ahb_queue.push_back(op);
     return op.id;
   endfunction
@@ -1292,12 +1352,17 @@ module vgu_tb;
 
   // True when the clk domain held this value within the status delay before a read
   function automatic bit status_held(logic [11:0] addr, logic [31:0] value, real read_time);
-    for (int i = 0; i < trace_time.size(); i++) begin
+    if (addr == ADDR_FAULT_COUNT) return value_held(value, read_time, trace_time, trace_count);
+    return value_held(value, read_time, trace_time, trace_status);
+  endfunction
+
+  function automatic bit value_held(logic [31:0] value, real read_time, real times[$], logic [31:0] values[$]);
+    for (int i = 0; i < times.size(); i++) begin
       real held_until;
-      held_until = (i + 1 < trace_time.size()) ? trace_time[i + 1] : read_time;
-      if (trace_time[i] >= read_time) break;
+      held_until = (i + 1 < times.size()) ? times[i + 1] : read_time;
+      if (times[i] >= read_time) break;
       if (held_until < read_time - STATUS_NS - clk_period) continue;
-      if (value === (addr == ADDR_FAULT_COUNT ? trace_count[i] : trace_status[i])) return 1;
+      if (value === values[i]) return 1;
     end
     return 0;
   endfunction
@@ -2645,12 +2710,352 @@ module vgu_tb;
     check_fault_regs("at the end");
   endtask
 
+  // AHB transfers and status crossings around resets, in parts that +part=N runs alone
+  task automatic test_ahb_reset();
+    int part;
+    part = 0;
+    void'($value$plusargs("part=%d", part));
+    refill();
+    if (part == 0 || part == 1) begin
+      stalled_transfer(1);
+      stalled_transfer(0);
+    end
+    if (part == 0 || part == 2) clear_in_fault_stream();
+    if (part == 0 || part == 3) fabric_reset_near_clk();
+    if (part == 0 || part == 4) core_reset_near_fclk();
+  endtask
+
+  // Put up a transfer while rst_n alone stalls the slave, with HREADY from another slave
+  task automatic stalled_transfer(bit write);
+    string what;
+    logic [31:0] data;
+    real start;
+    real released;
+    int id;
+    int waited;
+    what = write ? "CONFIG write taken in rst_n" : "ID read taken in rst_n";
+    progress($sformatf("part 1: %s", what));
+    ahb_write(ADDR_CONFIG, 32'h1);
+    traffic(30, 10, 0);
+    step(20);
+
+    // Assert rst_n in traffic and wait until hreadyout is low
+    #(clk_period * 0.4);
+    start = $realtime;
+    rst_n = 0;
+    fstep(3);
+
+    // Take the address phase at an edge where another slave ends its data phase
+    id = ahb_post(write, write ? ADDR_CONFIG : ADDR_ID, 32'h0, 3'd2, 2'b10, 1, 0, 1);
+    waited = 0;
+    while (!(dp_valid && dp_id == id) && waited < 8) begin
+      fstep();
+      waited++;
+    end
+    if (!(dp_valid && dp_id == id)) fail($sformatf("%s: address phase not taken", what));
+    else if (!dp_from_stall) fail($sformatf("%s: address phase taken while hreadyout was 1", what));
+    while ($realtime < start + RESET_MIN_NS + 2.0) step();
+    req_queue.delete();
+    fill_queue.delete();
+    armed = 0;
+    if (!(dp_valid && dp_id == id)) fail($sformatf("%s: data phase ended while rst_n was asserted", what));
+    released = $realtime;
+    rst_n = 1;
+
+    // Wait for the data phase to end after the release
+    ahb_wait(id, data);
+    if (ahb_time.exists(id)) begin
+      progress($sformatf("part 1: data phase ended %0.1f ns after the release of a %0.1f ns rst_n", ahb_time[id] - released,
+                         released - start));
+    end
+    if (write) begin
+      ahb_read(ADDR_CONFIG, data);
+      if (data !== 32'h0) fail($sformatf("%s: CONFIG reads %h after the release, expected 0", what, data));
+    end else if (data !== ID_VALUE) begin
+      fail($sformatf("%s: returned %h, expected %h", what, data, ID_VALUE));
+    end
+    ahb_write(ADDR_CONFIG, 32'h1);
+    after_core_reset(what);
+  endtask
+
+  // Clear FAULT_STATUS while a faulting result is sampled in every cycle, and read FAULT_COUNT right behind
+  task automatic clear_in_fault_stream();
+    logic [255:0] elem;
+    logic [31:0] behind;
+    logic [31:0] status;
+    logic [31:0] count;
+    real times[$];
+    logic [31:0] counts[$];
+    real write_time;
+    real behind_time;
+    longint first;
+    int stream;
+    int write_id;
+    int read_id;
+    int k;
+    int late;
+    string what;
+    what = "clear in a fault stream";
+    stream = 100;
+    progress($sformatf("part 2: %s of %0d gathers", what, stream));
+    core_reset(RESET_MIN_NS + 2.0);
+    req_queue.delete();
+    fill_queue.delete();
+    armed = 0;
+    after_core_reset({what, ", after rst_n"});
+    refill();
+
+    // Send the stream and clear 40 cycles after its first gather
+    start_fault_log();
+    first = accept_seq;
+    for (int i = 0; i < stream; i++) begin
+      elem = distinct_gather(4);
+      elem[16 * rng.below(16) + 14] = 1;
+      send_req(elem);
+    end
+    while (accept_seq == first) step();
+    step(40);
+    write_id = ahb_post(1, ADDR_FAULT_STATUS, 32'h1, 3'd2, 2'b10, 1, 0);
+    read_id = ahb_post(0, ADDR_FAULT_COUNT, 32'h0, 3'd2, 2'b10, 1, 0);
+    ahb_wait(read_id, behind);
+    drain();
+    fault_log_on = 0;
+
+    // Read both registers once the last result has crossed
+    if (log_time.size() > 0) begin
+      while ($realtime < log_time[log_time.size() - 1] + 27.0) step();
+    end
+    ahb_read(ADDR_FAULT_STATUS, status);
+    ahb_read(ADDR_FAULT_COUNT, count);
+    regs.fault_valid = status[0];
+    regs.fault_tag = status[13:8];
+    regs.fault_index = status[19:16];
+    regs.fault_count = int'(count[15:0]);
+
+    // Find the clear's edge from the final count
+    if (log_tag.size() != stream) fail($sformatf("%s: %0d faulting results, expected %0d", what, log_tag.size(), stream));
+    if (!ahb_time.exists(write_id) || !ahb_time.exists(read_id)) begin
+      fail($sformatf("%s: clear or FAULT_COUNT read not seen", what));
+      return;
+    end
+    write_time = ahb_time[write_id];
+    behind_time = ahb_time[read_id];
+    if (behind_time - write_time > FCLK_NS + 0.01) begin
+      fail($sformatf("%s: FAULT_COUNT read ended %0.1f ns after the clear, not in the next cycle", what, behind_time - write_time));
+      return;
+    end
+    k = log_tag.size() - int'(count[15:0]);
+    if (!status[0] || count[15:0] == 0 || k < 0) begin
+      fail($sformatf("%s: final FAULT_STATUS %h and FAULT_COUNT %0d name no result of the stream", what, status, count));
+      return;
+    end
+    progress($sformatf("part 2: clear met result %0d, %0.1f ns after the write; FAULT_COUNT read %0d right behind the write",
+                       k, log_time[k] - write_time, behind));
+
+    // Check the first result counted and the clear's edge against the write
+    if (status[13:8] !== log_tag[k] || status[19:16] !== log_index[k]) begin
+      fail($sformatf("%s: final TAG %0d INDEX %0d, expected %0d and %0d of result %0d, the first one counted", what,
+                     status[13:8], status[19:16], log_tag[k], log_index[k], k));
+    end
+    if (log_time[k] <= write_time) fail($sformatf("%s: result %0d, sampled before the clear was written, is counted", what, k));
+    if (k > 0 && log_time[k - 1] > write_time + STATUS_NS + 2.0 * clk_period) begin
+      fail($sformatf("%s: clear took effect after result %0d, %0.1f ns after the write", what, k - 1, log_time[k - 1] - write_time));
+    end
+
+    // Rebuild FAULT_COUNT in the clk domain, with a cleared count only where a gap in the stream allows one
+    times.push_back(trace_time[0]);
+    counts.push_back(trace_count[0]);
+    for (int i = 0; i < k; i++) begin
+      times.push_back(log_time[i]);
+      counts.push_back(trace_count[0] + 32'(i + 1));
+    end
+    if (k == 0) begin
+      times.push_back(write_time);
+      counts.push_back(32'h0);
+    end else if (log_time[k] - log_time[k - 1] > 1.5 * clk_period) begin
+      times.push_back(log_time[k - 1] + clk_period);
+      counts.push_back(32'h0);
+    end
+    for (int i = k; i < log_tag.size(); i++) begin
+      times.push_back(log_time[i]);
+      counts.push_back(32'(i - k + 1));
+    end
+
+    // Check the read behind the clear, and that no result after a cleared read is lost
+    if (!value_held(behind, behind_time, times, counts)) begin
+      fail($sformatf("%s: FAULT_COUNT read %0d at %0.3f ns right behind the clear, a value the clk domain never held in the %0.0f ns before",
+                     what, behind, behind_time, STATUS_NS));
+    end
+    if (behind == 0) begin
+      late = 0;
+      for (int i = 0; i < k; i++) begin
+        if (log_time[i] > behind_time) late++;
+      end
+      if (late > 0) begin
+        fail($sformatf("%s: FAULT_COUNT read 0 at %0.3f ns right behind the clear, and %0d faulting results sampled after that read are not counted",
+                       what, behind_time, late));
+      end
+    end
+  endtask
+
+  // Assert frst_n alone 40 ps before a clk edge, with one handshake's acknowledge taking the reset an edge late
+  task automatic skewed_fabric_reset(bit clear_side, string what, output real released);
+    real start;
+    bit reported;
+    @(posedge clk);
+    #(clk_period - 0.040);
+    start = $realtime;
+
+    // Ask the skew wrapper to hold the handshake's acknowledge over the next clk edge
+    if (skew_wanted) begin
+      skew_clear_side = clear_side;
+      skew_held = 1'bx;
+      -> skew_begin;
+      #0;
+      if (skew_held !== 1'b1) fail($sformatf("%s: acknowledge not held at 1 by the skew wrapper (%b)", what, skew_held));
+    end
+    frst_n = 0;
+    progress($sformatf("%s: frst_n asserted 40 ps before a clk edge%s", what, skew_wanted ? ", acknowledge held" : ""));
+
+    // Release the acknowledge after the first clk edge only, where the reset net itself would arrive
+    @(posedge clk);
+    #(DRIVE_NS);
+    if (skew_wanted) -> skew_end;
+
+    // Release after 10 ns and watch fill_ready for a BIST hold meanwhile
+    reported = 0;
+    fork
+      begin
+        #(start + RESET_MIN_NS - $realtime);
+        frst_n = 1;
+      end
+      begin
+        for (int i = 0; i < 60; i++) begin
+          step();
+          if (!fill_ready && !reported) begin
+            fail($sformatf("%s: fill_ready low %0d cycles after frst_n alone, a BIST hold", what, i + 1));
+            reported = 1;
+          end
+        end
+      end
+    join
+    released = start + RESET_MIN_NS;
+  endtask
+
+  // frst_n alone close to a clk edge keeps the clk domain as it was
+  task automatic fabric_reset_near_clk();
+    int rows[4];
+    logic [255:0] elem;
+    progress("part 3: frst_n alone 40 ps before a clk edge");
+    core_reset(RESET_MIN_NS + 2.0);
+    req_queue.delete();
+    fill_queue.delete();
+    armed = 0;
+    after_core_reset("frst_n near a clk edge, after rst_n");
+    for (int b = 0; b < BANKS; b++) rows[b] = rng.below(ROWS);
+
+    // Skew the clear handshake, then the START handshake. Each frst_n clears both handshakes, so each
+    // case first takes them to toggle state 1 again.
+    for (int side = 1; side >= 0; side--) begin
+      string what;
+      real released;
+      what = side ? "frst_n near a clk edge, clear handshake late" : "frst_n near a clk edge, START handshake late";
+      progress($sformatf("part 3: %s", what));
+      if (!side) bist_run(what);
+      clear_faults();
+
+      // Fill one line in each bank and read them back
+      for (int b = 0; b < BANKS; b++) send_fill(b, rows[b], 0);
+      drain();
+      send_req(four_bank_gather(rows));
+      drain();
+
+      // Count one fault
+      elem = distinct_gather(4);
+      elem[16 * 6 + 14] = 1;
+      send_req(elem);
+      drain();
+      check_fault_regs({what, ", before"});
+
+      // Check status, BIST and bank contents after the reset
+      skewed_fabric_reset(side, what, released);
+      status_settle(released);
+      check_fault_regs(what);
+      ahb_expect(ADDR_BIST_STATUS, regs.read(ADDR_BIST_STATUS), {what, " BIST_STATUS"});
+      send_req(four_bank_gather(rows));
+      drain();
+      progress($sformatf("part 3: %s, gather on the filled lines done", what));
+    end
+    ahb_expect(ADDR_CONFIG, 32'h1, "frst_n near a clk edge, CONFIG");
+  endtask
+
+  // rst_n alone 43 ps before the fclk edge that ends a CONFIG write, with a BIST START behind it
+  task automatic core_reset_near_fclk();
+    logic [31:0] data;
+    real start;
+    int config_id;
+    int start_id;
+    string what;
+    what = "rst_n 43 ps before an fclk edge";
+    progress($sformatf("part 4: %s, with a CONFIG write in its data phase and a START behind it", what));
+    ahb_write(ADDR_CONFIG, 32'h1);
+    drain();
+    fstep(2);
+
+    // Put up the write and the START back to back
+    @(posedge fclk);
+    #(2.0 * DRIVE_NS);
+    config_id = ahb_post(1, ADDR_CONFIG, 32'h0, 3'd2, 2'b10, 1, 0);
+    start_id = ahb_post(1, ADDR_BIST_CTRL, 32'h1, 3'd2, 2'b10, 1, 0);
+    @(posedge fclk);
+    @(posedge fclk);
+    #(FCLK_NS - 0.043);
+    if (!(dp_valid && dp_write && dp_id == config_id && ap_active && ap_op.id == start_id)) begin
+      fail($sformatf("%s: CONFIG write not in its data phase with the START behind it", what));
+    end
+
+    // Assert rst_n alone and let the master and the slave see HREADY 1 at the edge. This changes nothing
+    // while hreadyout is still 1 there, and stands in for a reset that reaches hreadyout after the master samples it.
+    start = $realtime;
+    rst_n = 0;
+    force hready = 1'b1;
+    @(posedge fclk);
+    #(DRIVE_NS / 2.0);
+    release hready;
+    while ($realtime < start + RESET_MIN_NS + 2.0) step();
+    req_queue.delete();
+    fill_queue.delete();
+    armed = 0;
+    rst_n = 1;
+    ahb_wait(start_id, data);
+    if (!ahb_time.exists(config_id) || ahb_time[config_id] > start + 0.05) begin
+      fail($sformatf("%s: CONFIG write did not end at the edge after the reset", what));
+    end else begin
+      progress($sformatf("part 4: CONFIG write ended %0.3f ns and START %0.3f ns after rst_n fell", ahb_time[config_id] - start,
+                         ahb_time[start_id] - start));
+    end
+
+    // Check that the write ended, the START did not run, and the START data stayed out of CONFIG
+    after_core_reset(what);
+    ahb_read(ADDR_CONFIG, data);
+    if (data !== 32'h0) fail($sformatf("%s: CONFIG reads %h after the release, expected 0 from the write that ended at the edge", what, data));
+    for (int b = 0; b < BANKS; b++) send_fill(b, b, 0);
+    drain();
+    step(100);
+    status_settle($realtime);
+    ahb_expect(ADDR_BIST_STATUS, 32'h0, {what, " BIST_STATUS"});
+    ahb_write(ADDR_CONFIG, 32'h1);
+    refill();
+    traffic(20, 4, 1);
+  endtask
+
   // Run
 
   initial begin
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    skew_wanted = $test$plusargs("skew");
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
     model = new();
@@ -2670,6 +3075,7 @@ module vgu_tb;
       "power": test_power();
       "reset": test_reset();
       "reset_random": test_reset_random();
+      "ahb_reset": test_ahb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
