@@ -16,7 +16,7 @@ include $(wildcard mk/*.mk)
 all: test place check-floorplan four-state-checks signoff-early
 
 # Run what CI runs
-ci: place signoff-function check-floorplan scan-shift four-state-checks signoff-early
+ci: place signoff-function test-skew check-floorplan scan-shift four-state-checks signoff-early
 
 # Check the lock, design description, bench, coverage, mutants and the goals. The die area among the goals comes
 # from the placement check, so that reads the placed database.

@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 BENCH_MACROS := sim/fakeram7_64x256.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: test test-one bench-build
+.PHONY: test test-one test-skew bench-build
 
 bench-build: $(BENCH_BIN)
 
@@ -39,9 +39,11 @@ define bench_run
 	fi
 endef
 
-# Build the reset skew wrapper around the bench, whose runs sign-off takes as an extra bench
+# Build the reset skew wrapper around the bench. It reaches inside the design to hold one handshake flop, so it
+# stays out of sign-off, whose mutants do not keep the design's hierarchy, and runs here and in CI.
 SKEW_TOP := vgu_reset_skew_tb
 SKEW_BIN := $(BENCH_DIR)/skew/V$(SKEW_TOP)
+SKEW_RUNS := "+test=ahb_reset +part=3 +skew +seed=11" "+test=ahb_reset +part=3 +skew +seed=12"
 
 $(SKEW_BIN): design.json $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES) tb/$(SKEW_TOP).sv
 	@mkdir -p $(BENCH_DIR)/skew
@@ -56,13 +58,16 @@ test: $(BENCH_BIN) $(SKEW_BIN)
 	while read -r args; do \
 	  $(call bench_run,$$args); \
 	done < $(BENCH_DIR)/plusargs.txt; \
-	python3 -c 'import sys, tomllib; \
-	  benches = tomllib.load(open("signoff/vgu.toml", "rb"))["extra_bench"]; \
-	  print("\n".join(next(b["plusargs"] for b in benches if b["top"] == sys.argv[1])))' $(SKEW_TOP) \
-	  > $(BENCH_DIR)/skew/plusargs.txt || exit 1; \
-	while read -r args; do \
+	for args in $(SKEW_RUNS); do \
 	  $(call bench_run,$$args,$(SKEW_BIN),$(BENCH_DIR)/skew); \
-	done < $(BENCH_DIR)/skew/plusargs.txt; \
+	done; \
+	exit $$status
+
+test-skew: $(SKEW_BIN)
+	@status=0; \
+	for args in $(SKEW_RUNS); do \
+	  $(call bench_run,$$args,$(SKEW_BIN),$(BENCH_DIR)/skew); \
+	done; \
 	exit $$status
 
 test-one: $(BENCH_BIN)

@@ -86,14 +86,6 @@ workload = "test=workload"
 from_ns = "peak_${power_window}_start_ns"
 to_ns = "peak_${power_window}_end_ns"
 
-# frst_n alone near a clk edge with one handshake flop taking the reset an edge late. The main bench
-# runs the same part without the skew; this wrapper reaches inside the design to hold the flop.
-[[extra_bench]]
-top = "vgu_reset_skew_tb"
-timescale = "1ns/1ps"
-files = ["model/vgu_model.sv", "tb/vgu_tb.sv", "tb/vgu_reset_skew_tb.sv"]
-plusargs = ["+test=ahb_reset +part=3 +skew +seed=11", "+test=ahb_reset +part=3 +skew +seed=12"]
-
 # BIST with a failing macro: a second bench with its own faulty macro model
 [[extra_bench]]
 top = "vgu_bist_fault_tb"

@@ -195,8 +195,8 @@ the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through placement, `signoff --only lock,design,bench,coverage,mutants,placement,goals` on the placed database (the die area among the goals comes from the placement check), the floorplan and scan check, the scan shift simulation and the four-state checks, and `signoff --early` on the placed database |
-| `make test` | builds the testbench with Verilator and runs every run of design.json |
+| `make ci` | the test command: the flow through placement, `signoff --only lock,design,bench,coverage,mutants,placement,goals` on the placed database (the die area among the goals comes from the placement check), the reset skew runs of the testbench, the floorplan and scan check, the scan shift simulation and the four-state checks, and `signoff --early` on the placed database |
+| `make test` | builds the testbench with Verilator and runs every run of design.json, then the reset skew runs (`make test-skew`), in which `tb/vgu_reset_skew_tb.sv` holds one handshake flop an edge late; that wrapper reaches inside the design, so sign-off does not run it |
 | `make model` | runs both Murphi models and their planted mutants (about 3 minutes, not in CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage under `build/flow`; a stage reruns when the content of its inputs changes |
 | `make check-floorplan`, `make check-final` | hold the placed or the final database to the floorplan and scan targets: utilization, outline, SLVT share, macro orientation, keep-outs, pin sides, layers, fence and supply, and every scan chain |
