@@ -767,11 +767,11 @@ mode. No chain ends on the first stage of a synchronizer.
      - 9 of 507
      - ``scan_in[8:0]``, ``scan_out[8:0]``
    * - VDD, ``clk``
-     - 2,249
-     - 5 of 449 or 450
+     - 2,253
+     - 5 of 450 or 451
      - ``scan_in[13:9]``, ``scan_out[13:9]``
    * - VDD, ``fclk``
-     - 69
+     - 71
      - 1
      - ``scan_in[14]``, ``scan_out[14]``
 
@@ -1270,16 +1270,17 @@ interface.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1dfda5e, the last change to ``rtl/`` and the
-macro model in ``sim/``. At the freeze the runs of the testbench together
-cover every line and branch of the RTL. They catch all 30 mutants and 19 of
-the 20 control mutants, counting the BIST bench with a faulty macro, and 29
-and 16 with the main testbench alone (sign-off function group on commit
-ed10960, record flow-first-pass). The
-survivor, the first stage of the ``frst_n`` synchronizer in the ``clk``
-domain stuck at 1, cannot be told apart at the ports. Coverage and mutants
-run in CI. After the freeze every change to the RTL needs a reason from a
-report, a review or a failing test, and its commit states that reason.
+The RTL was frozen at commit 1dfda5e. The one change since then is 08a6443,
+which repairs the AHB slave and the status crossings (DR-31 to DR-34 in the
+design review), and it is the last change to ``rtl/`` and the macro model in
+``sim/``. On it the runs of the testbench together cover every line and
+branch of the RTL (coverage in CI on ce6eebc). They catch all 30 mutants and
+19 of the 20 control mutants, counting the BIST bench with a faulty macro,
+and 29 and 16 with the main testbench alone (sign-off's mutants check on
+20d99be). The survivor, the first stage of the ``frst_n`` synchronizer in the
+``clk`` domain stuck at 1, cannot be told apart at the ports. Coverage and
+mutants run in CI. Every change to the RTL needs a reason from a report, a
+review or a failing test, and its commit states that reason.
 
 Figures from runs
 =================

@@ -61,6 +61,16 @@ this branch change the flow. The routed runs of the new floorplan (b8ec91a,
 and df01dfb with the trunk rule of 141af48) are below; the grid of the latest
 commits (8050851) has not been routed.
 
+- The AHB slave registers every address phase in which `hready` is 1, both
+  resets reach the slave, the status and the handshakes only at an edge of
+  each clock, and a read after a fault clear shows the status of the `clk`
+  domain until a snapshot taken after the clear arrives (08a6443). The
+  bench's `+test=ahb_reset` and `make test-skew` fail on the earlier RTL
+  and pass (ce6eebc, 20d99be); mutants stay at 30 of 30 and 19 of 20.
+  `make signoff` now judges the static drop in the fill window as well.
+  Global placement diverged on the repaired netlist with the stock step and
+  converges with a step coefficient of 1.02 (ca9cc72). The layout of the
+  repaired design is in runs/reset-repairs-routed.rst.
 - The routing ECO stage extracted parasitics on its own database, which
   dropped the router's patches from every routed run before the final step.
   It now times the route in a separate OpenROAD session (f31bfaf). The
