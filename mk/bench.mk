@@ -52,15 +52,13 @@ $(SKEW_BIN): design.json $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES) tb/$(SKEW
 	  $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_SOURCES) tb/$(SKEW_TOP).sv > $(BENCH_DIR)/skew/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/skew/build.log; exit 1)
 
-test: $(BENCH_BIN) $(SKEW_BIN)
+test: $(BENCH_BIN)
 	@status=0; \
 	jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/plusargs.txt; \
 	while read -r args; do \
 	  $(call bench_run,$$args); \
 	done < $(BENCH_DIR)/plusargs.txt; \
-	for args in $(SKEW_RUNS); do \
-	  $(call bench_run,$$args,$(SKEW_BIN),$(BENCH_DIR)/skew); \
-	done; \
+	$(MAKE) --no-print-directory test-skew || status=1; \
 	exit $$status
 
 test-skew: $(SKEW_BIN)
