@@ -405,6 +405,15 @@ did not reach the stage that gives the figure.
      - 0
      - 0
      - \-
+   * - reset-repairs-routed
+     - 08a6443 with ca9cc72's placement step
+     - global route, then detailed route
+     - -6.7 ps (global route, all corners)
+     - -0.024 ns
+     - -11.7 ps (global route)
+     - 0
+     - \-
+     - \-
 
 The area column gives the utilization of cells and macros over the core
 where a floorplan exists. Overflow comes from a global route estimate of two congestion iterations
