@@ -407,7 +407,7 @@ did not reach the stage that gives the figure.
      - \-
    * - reset-repairs-routed
      - 08a6443 with ca9cc72's placement step
-     - global route, then detailed route
+     - detailed route, 2 router violations (M3 shorts to VSS); sign-off not ended at the record
      - -6.7 ps (global route, all corners)
      - -0.024 ns
      - -11.7 ps (global route)

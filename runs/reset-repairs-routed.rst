@@ -75,8 +75,33 @@ resources used, 1,239,144 um). After its first repair round setup stood at
 Detailed route
 --------------
 
-The detailed route ran at 10 threads, beside CI at 4 cores for its first
-two hours. Its first four passes left 50,746, 22,696, 21,149 and (pass four)
-the count below, in 39, 51 and 37 minutes for the first three, with a peak of
-33.6 GB. This record gives what the run had reached when it was written; a
-run that did not reach sign-off is stated as such below.
+The detailed route ran at 10 threads, beside CI at 4 cores for its first two
+hours, and took all fifteen passes that flow/route.mk allows, in 3 h 51 min
+(peak 33.6 GB, the router's own figure). The counts after each pass were
+50,746, 22,696, 21,149, 3,635, 1,614, 1,134, 839, 624, 508, 394, 210, 82, 44,
+44 and 2. The first three passes took 39, 51 and 37 minutes, the last ten
+between 3 and 8 minutes each. Both violations left are M3 shorts of read-data
+nets to VSS in the west channel, at the channel's last VSS stack column::
+
+   violation type: Short
+     srcs: net:rd_data\[320\] net:VSS
+     bbox = (41.6330, 59.9230) - (41.6350, 59.9570) on Layer M3
+   violation type: Short
+     srcs: net:rd_data\[540\] net:VSS
+     bbox = (41.7240, 153.8830) - (41.7420, 153.9170) on Layer M3
+
+That column stands at about 41.7 um, where the grid of 8050851 keeps the
+west channel's VSS stacks, and the read data of the west column crosses it
+on its way into the region. The route of df01dfb's grid (t35 in
+region-buffers-routed) left one M3 short to a VDD stack in the same channel.
+The routing ECO stage skips a route that is not clean, so the hold repair
+after routing did not run.
+
+Sign-off
+--------
+
+``make signoff`` went on to the final step and sign-off after the detailed
+route. The sign-off of this run had not ended when this record was written,
+so no sign-off figure of the repaired design is given here, and the pending
+list still gives the figures of t35. The static drop in the window with fills
+has therefore not been measured on any grid since the power-grid rework.
