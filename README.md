@@ -58,8 +58,8 @@ apply.
 
 The table below still gives release 1.0's figures (2d4fee9). Later commits on
 this branch change the flow. The routed runs of the new floorplan (b8ec91a,
-and df01dfb with the trunk rule of 141af48) are below; the grid of the latest
-commits (8050851) has not been routed.
+and df01dfb with the trunk rule of 141af48) are below. The grid of 8050851
+has been routed once, with the repaired RTL, but not yet signed off.
 
 - The AHB slave registers every address phase in which `hready` is 1, both
   resets reach the slave, the status and the handshakes only at an edge of
@@ -69,8 +69,13 @@ commits (8050851) has not been routed.
   and pass (ce6eebc, 20d99be); mutants stay at 30 of 30 and 19 of 20.
   `make signoff` now judges the static drop in the fill window as well.
   Global placement diverged on the repaired netlist with the stock step and
-  converges with a step coefficient of 1.02 (ca9cc72). The layout of the
-  repaired design is in runs/reset-repairs-routed.rst.
+  converges with a step coefficient of 1.02 (ca9cc72). The repaired design
+  was laid out from an empty build with the grid of 8050851
+  (runs/reset-repairs-routed.rst): its global route has no overflow, setup
+  -6.7 ps and hold -11.7 ps, and the detailed route left 2 violations after
+  fifteen passes in 3 h 51 min, both M3 shorts of read-data nets to a VSS
+  stack column in the west channel. Its sign-off had not ended when the
+  figures here were written, so the table below still gives t35's.
 - The routing ECO stage extracted parasitics on its own database, which
   dropped the router's patches from every routed run before the final step.
   It now times the route in a separate OpenROAD session (f31bfaf). The
@@ -157,7 +162,7 @@ change as follows; `signoff/pending` lists each open item with its figure.
 | Routing clean (signals on M1 to M7) | 9 router violations, no short | 2, one an M3 short (lvs 1 short) | not met |
 | drc | 4 markers | 0 | met on t35 |
 | Slew 320 ps, clock-pin slew 60 ps | 17 pins; clock pins 6 at 78.9 ps | 0; clock pins 13 at 85.0 ps | slew met; clock-pin slew not met |
-| Static IR drop (sign-off's bar 2.4%) | VSS 4.42%, VDD 2.60%, VDDG 0.95% | VSS 3.10%, VDD 3.22%, VDDG 0.98% | not met; the grid of 8050851 is not routed |
+| Static IR drop (sign-off's bar 2.4%) | VSS 4.42%, VDD 2.60%, VDDG 0.95% | VSS 3.10%, VDD 3.22%, VDDG 0.98% | not met; the grid of 8050851 is routed but not signed off |
 | Isolation, reset and scan shift checks on the final netlist | pass | pass | met |
 
 ## Hand-off views
