@@ -97,6 +97,14 @@ region-buffers-routed) left one M3 short to a VDD stack in the same channel.
 The routing ECO stage skips a route that is not clean, so the hold repair
 after routing did not run.
 
+.. image:: pictures/vgu_routed_08a6443.png
+
+The routed database (drawn by ``make layout-image`` from
+5_2_route_before_eco.odb): macro columns west and east, the fenced region
+(green) reaching 50 um above the columns, VDD logic (blue) in the channels and
+the north strip, the channel rows in front of the macro data pins empty
+(pink), and the SRAM clock taps (red).
+
 Sign-off
 --------
 
