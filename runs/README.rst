@@ -407,12 +407,12 @@ did not reach the stage that gives the figure.
      - \-
    * - reset-repairs-routed
      - 08a6443 with ca9cc72's placement step
-     - detailed route, 2 router violations (M3 shorts to VSS); sign-off not ended at the record
-     - -6.7 ps (global route, all corners)
-     - -0.024 ns
-     - -11.7 ps (global route)
+     - sign-off: drc met, lvs 1 short, setup -2.8 ps, hold -16.4 ps (FF), 14 clock pins, 16 slew pins; 2 router violations (M3 shorts to VSS)
+     - -2.8 ps (sign-off, SS)
+     - -0.003 ns
+     - -16.4 ps (sign-off, FF; fill inputs)
      - 0
-     - \-
+     - 0
      - \-
 
 The area column gives the utilization of cells and macros over the core

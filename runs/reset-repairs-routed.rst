@@ -108,8 +108,52 @@ the north strip, the channel rows in front of the macro data pins empty
 Sign-off
 --------
 
-``make signoff`` went on to the final step and sign-off after the detailed
-route. The sign-off of this run had not ended when this record was written,
-so no sign-off figure of the repaired design is given here, and the pending
-list still gives the figures of t35. The static drop in the window with fills
-has therefore not been measured on any grid since the power-grid rework.
+``make signoff`` went on to the final step and ``signoff run`` after the
+detailed route. The build's checkout was 08a6443, whose bench still held the
+hreadyout check of the earlier RTL, so that run's bench, coverage, mutants,
+gatesim and power checks failed on the bench (``hreadyout low outside
+reset``) and its ir check had no power to read. Those checks were run again
+on the same build from a checkout of 5de1da5, whose bench is ce6eebc's (flow
+inputs, RTL and sign-off configuration equal to 08a6443's): ``signoff run
+--only bench,gatesim`` passed (bench 16 of 16, gatesim 24 of 24 on the
+synthesized and the final netlist). Coverage and mutants of that bench come
+from CI and from the mutants check on 20d99be (30 of 30 and 19 of 20).
+
+The layout checks of the first run, in all three modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - Reset repairs (08a6443, this run)
+     - t35 (df01dfb with 141af48's trunk rule)
+   * - drc
+     - pass, 3 of 3
+     - pass, 0 markers
+   * - lvs
+     - 1 short: VSS to rd_data[320] and rd_data[540], the router's two
+       shorts
+     - 1 short, VDD to a net in the same channel
+   * - slack
+     - setup -2.8 ps at SS on 1 endpoint (read-register select to the
+       merge register) in func and func_off; hold -8.2 ps at TT (2
+       endpoints) and -16.4 ps at FF (28 endpoints) at fill inputs, in
+       every mode
+     - setup +9.6 ps; hold -10.8 ps at FF
+   * - clocks
+     - 14 of 6,895 clock pins over 60 ps at TT, worst 80.8 ps on
+       u_fill_port/west_data[202]
+     - 13 pins, worst 85.0 ps
+   * - electrical
+     - slew over 320 ps on 1 pin at SS (322.8 ps) and 15 at FF (323.3 ps)
+     - 0 pins
+   * - equiv, structure, crossings, grid, macros, parasitics, corners,
+       rtl, size, placement, sdc, constrained, exceptions
+     - pass
+     - pass
+
+The worst hold endpoint is the fill input register of bit 363 beside its
+pin, as on earlier runs: the global route left hold at -11.7 ps, and the
+routing ECO, which would repair it on the extracted route, runs only on a
+clean route. The one setup endpoint misses by 2.8 ps.
