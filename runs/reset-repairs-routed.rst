@@ -157,3 +157,42 @@ The worst hold endpoint is the fill input register of bit 363 beside its
 pin, as on earlier runs: the global route left hold at -11.7 ps, and the
 routing ECO, which would repair it on the extracted route, runs only on a
 clean route. The one setup endpoint misses by 2.8 ps.
+
+The static drop was judged in both windows of the sustained run with the
+repaired bench (``signoff run --only power,ir``, and the same with ``-D
+power_window=fill``), and it meets sign-off's bar of 2.4% at peak draw on
+every rail in both. The grid of 8050851 is the first since release 1.0 to
+meet it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Window
+     - Power
+     - VDD
+     - VDDG
+     - VSS
+   * - Four-bank gathers, no fills (934 to 1,400 ns)
+     - 96.9 mW
+     - 1.84%, at u_bank2/u_sram_lo
+     - 1.08%
+     - 1.75%
+   * - Four-bank gathers with fills (1,420 to 2,327 ns)
+     - 88.8 mW
+     - 1.83%, at the clock trunk's north buffer
+     - 0.70%
+     - 1.52%
+
+The worse figure of each rail comes from the window without fills. The
+first run's verdict, with the earlier bench in its checkout, was::
+
+   SIGNOFF FAIL vgu (not signed off): 15 passed; failed: bench, coverage, mutants, gatesim, power, electrical, goals; open: routing, ir, lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Of these, bench, coverage, mutants, gatesim, power and goals fail on that
+bench alone, and ir on the missing power; the reruns above pass them
+(coverage and mutants in CI). The block is not signed off: routing, lvs,
+slack, clocks and electrical stay open on the pending list. The project's
+own checks after the sign-off run (floorplan targets, scan shift, reset and
+isolation checks on the final netlist, the UPF check) were still running
+when this record was written and are not reported here.

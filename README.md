@@ -58,8 +58,8 @@ apply.
 
 The table below still gives release 1.0's figures (2d4fee9). Later commits on
 this branch change the flow. The routed runs of the new floorplan (b8ec91a,
-and df01dfb with the trunk rule of 141af48) are below. The grid of 8050851
-has been routed once, with the repaired RTL, but not yet signed off.
+and df01dfb with the trunk rule of 141af48) are below, and the repaired RTL
+(08a6443) on the grid of 8050851 beside them.
 
 - The AHB slave registers every address phase in which `hready` is 1, both
   resets reach the slave, the status and the handshakes only at an edge of
@@ -74,8 +74,9 @@ has been routed once, with the repaired RTL, but not yet signed off.
   (runs/reset-repairs-routed.rst): its global route has no overflow, setup
   -6.7 ps and hold -11.7 ps, and the detailed route left 2 violations after
   fifteen passes in 3 h 51 min, both M3 shorts of read-data nets to a VSS
-  stack column in the west channel. Its sign-off had not ended when the
-  figures here were written, so the table below still gives t35's.
+  stack column in the west channel. Its sign-off (second table below) meets
+  drc and the static drop in both power windows, and misses setup by 2.8 ps,
+  hold at fill inputs by up to 16.4 ps, clock-pin slew, cell slew and lvs.
 - The routing ECO stage extracted parasitics on its own database, which
   dropped the router's patches from every routed run before the final step.
   It now times the route in a separate OpenROAD session (f31bfaf). The
@@ -137,7 +138,7 @@ timing, 4 mW per macro) are estimates.
 | Pins: requests and fills west, results east, AHB, power control, test, clocks and resets north | `make check-final` passes on 6_final.odb | release-1.0 | 2d4fee9 | met |
 | Signals on M1 to M7, power on M8 and M9 | signal wires on M2 to M7, straps on M8 and M9; `signoff` passes top_layer and top_supply_layer; 1,130 routing violations left after fifteen passes in the detailed route of a391020, which the release keeps (1,059 on c9fa98a) | release-1.0 | 2d4fee9 | layers met; routing not clean |
 | SLVT on at most 25% of cells | 248 of 59,710 cells (0.4%) in the final database | release-1.0 | 2d4fee9 | met |
-| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.17%, VSS 2.10% at 96.9 mW, against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*_a391020.png, which the release's maps equal | release-1.0 | 2d4fee9 | met |
+| Static IR drop within 3% on VDD and VDDG at 1.25 times peak | VDD 1.85%, VDDG 1.17%, VSS 2.10% at 96.9 mW in the window without fills (the only one judged for the release), against sign-off's bar of 2.4%; maps in runs/pictures/vgu_ir_*_a391020.png, which the release's maps equal | release-1.0 | 2d4fee9 | met |
 | Isolation check on the final netlist | passes on 6_final.v; the UPF check finds a clamp on `iso_n` on each of the 580 nets that leave VDDG | release-1.0 | 2d4fee9 | met |
 | No control output unknown after reset (own four-state check) | passes on 6_final.v | release-1.0 | 2d4fee9 | met |
 | Memory BIST passes on all eight macros | passes on RTL and on the final netlist (`+test=bist` in gatesim), and a failing macro is reported (BIST bench with a faulty macro) | release-1.0 | 2d4fee9 | met |
@@ -155,15 +156,15 @@ The first table gives release 1.0. The routed runs since then
 (runs/region-buffers-routed.rst) stand against the targets that they
 change as follows; `signoff/pending` lists each open item with its figure.
 
-| Target (specification) | b8ec91a (t30) | df01dfb with 141af48's trunk rule (t35) | State |
-|---|---|---|---|
-| Core clock setup at SS | +3.6 ps, met in every mode | +9.6 ps, met | met |
-| Hold at every corner | one fill input, -6.1 / -11.6 / -17.0 ps at SS / TT / FF | fill inputs, -7.7 / -7.3 / -10.8 ps | not met |
-| Routing clean (signals on M1 to M7) | 9 router violations, no short | 2, one an M3 short (lvs 1 short) | not met |
-| drc | 4 markers | 0 | met on t35 |
-| Slew 320 ps, clock-pin slew 60 ps | 17 pins; clock pins 6 at 78.9 ps | 0; clock pins 13 at 85.0 ps | slew met; clock-pin slew not met |
-| Static IR drop (sign-off's bar 2.4%) | VSS 4.42%, VDD 2.60%, VDDG 0.95% | VSS 3.10%, VDD 3.22%, VDDG 0.98% | not met; the grid of 8050851 is routed but not signed off |
-| Isolation, reset and scan shift checks on the final netlist | pass | pass | met |
+| Target (specification) | b8ec91a (t30) | df01dfb with 141af48's trunk rule (t35) | 08a6443, the repaired RTL on 8050851's grid (reset-repairs-routed) | State |
+|---|---|---|---|---|
+| Core clock setup at SS | +3.6 ps, met in every mode | +9.6 ps, met | -2.8 ps on 1 endpoint (read-register select to merge) | not met on 08a6443 |
+| Hold at every corner | one fill input, -6.1 / -11.6 / -17.0 ps at SS / TT / FF | fill inputs, -7.7 / -7.3 / -10.8 ps | fill inputs, met / -8.2 / -16.4 ps | not met |
+| Routing clean (signals on M1 to M7) | 9 router violations, no short | 2, one an M3 short (lvs 1 short) | 2 M3 shorts to VSS (lvs 1 short) | not met |
+| drc | 4 markers | 0 | pass | met |
+| Slew 320 ps, clock-pin slew 60 ps | 17 pins; clock pins 6 at 78.9 ps | 0; clock pins 13 at 85.0 ps | 16 pins up to 323.3 ps; clock pins 14 at 80.8 ps | not met |
+| Static IR drop (sign-off's bar 2.4%), worse of the two windows | VSS 4.42%, VDD 2.60%, VDDG 0.95% (without fills) | VSS 3.10%, VDD 3.22%, VDDG 0.98% (without fills) | VDD 1.84%, VDDG 1.08%, VSS 1.75%, all from the window without fills (with fills 1.83%, 0.70%, 1.52%) | met on 08a6443 |
+| Isolation, reset and scan shift checks on the final netlist | pass | pass | not reported | met on t35 |
 
 ## Hand-off views
 
