@@ -430,6 +430,6 @@ whether each one passed.
        bank cycles. On one earlier grid the window with fills gave the
        higher VDDG drop.
      - Minor
-     - ``make signoff`` judges the drop in both windows and fails when
-       either fails.
+     - ``make signoff`` runs sign-off's power and IR checks a second time
+       in the window with fills.
      - ``make signoff``, the sign-off runs of both windows

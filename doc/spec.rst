@@ -1173,8 +1173,8 @@ the region. Both are within the limit.
 
 The window is chosen by the ``power_window`` entry of ``[vars]`` in the
 sign-off configuration, ``nofill`` by default, and
-``-D power_window=fill`` selects the other. ``make signoff`` judges both windows and fails when
-either fails. On the routed design of 08a6443 with the grid of 8050851 (run
+``-D power_window=fill`` selects the other. ``make signoff`` runs the power and IR checks a
+second time in the window with fills. On the routed design of 08a6443 with the grid of 8050851 (run
 reset-repairs-routed) the window without fills gives the worse figure on
 every rail: 1.84% on VDD, 1.08% on VDDG and 1.75% on VSS at 96.9 mW, against
 1.83%, 0.70% and 1.52% at 88.8 mW with fills.

@@ -193,6 +193,16 @@ Of these, bench, coverage, mutants, gatesim, power and goals fail on that
 bench alone, and ir on the missing power; the reruns above pass them
 (coverage and mutants in CI). The block is not signed off: routing, lvs,
 slack, clocks and electrical stay open on the pending list. The project's
-own checks after the sign-off run (floorplan targets, scan shift, reset and
-isolation checks on the final netlist, the UPF check) were still running
-when this record was written and are not reported here.
+own checks were run on the same final database and netlist from the
+checkout of 5de1da5, and all pass::
+
+   check_floorplan: 0 failures
+   scan_shift:   SCAN SHIFT PASS
+   reset_check: PASS on 6_final in 17 s
+   isolation_check: PASS on 6_final in 19 s
+   upf_check: PASS for upf/vgu.upf
+   upf: the wrong enable was caught
+
+The fill-window step that ``make signoff`` adds was still running in the
+build when this record was written, so its exit status in the make file is
+not reported; the same check, run alone above, gave its figures.

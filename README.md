@@ -164,7 +164,7 @@ change as follows; `signoff/pending` lists each open item with its figure.
 | drc | 4 markers | 0 | pass | met |
 | Slew 320 ps, clock-pin slew 60 ps | 17 pins; clock pins 6 at 78.9 ps | 0; clock pins 13 at 85.0 ps | 16 pins up to 323.3 ps; clock pins 14 at 80.8 ps | not met |
 | Static IR drop (sign-off's bar 2.4%), worse of the two windows | VSS 4.42%, VDD 2.60%, VDDG 0.95% (without fills) | VSS 3.10%, VDD 3.22%, VDDG 0.98% (without fills) | VDD 1.84%, VDDG 1.08%, VSS 1.75%, all from the window without fills (with fills 1.83%, 0.70%, 1.52%) | met on 08a6443 |
-| Isolation, reset and scan shift checks on the final netlist | pass | pass | not reported | met on t35 |
+| Isolation, reset and scan shift checks on the final netlist | pass | pass | pass (with the floorplan targets and the UPF check) | met |
 
 ## Hand-off views
 
